@@ -50,7 +50,7 @@ tile-checks:
 	done
 	CHECK_ODB=$(CHECK_ODB) FLOW_CONFIG=$(TILE_CONFIG) $(TILE_FLOORPLAN) $(OPENROAD) flow/check_floorplan.tcl
 	CHECK_ODB=$(CHECK_ODB) SLVT_LIMIT=25 $(OPENROAD) flow/vt_count.tcl
-include flow/tile/views.mk flow/top/top.mk
+include flow/tile/views.mk flow/top/top.mk flow/top/checks.mk
 include tests/tests.mk
 
 .PHONY: tile-route tile-final
@@ -65,6 +65,8 @@ tile-final: tile-route
 tile-bitslice-check:
 	CHECK_ODB=$(TILE_RESULTS)/6_final.odb BITSLICE_TCL=$(TILE_RESULTS)/bitslice.tcl $(OPENROAD) flow/check_bitslice.tcl
 
-.PHONY: top-cts
-top-cts: top-place
-	$(TOP_LAYOUT_FLOW) cts
+
+# every level from synthesis to GDS, the sign-off command on each, and the project's own checks
+.PHONY: signoff
+signoff:
+	bash flow/signoff.sh

@@ -1,4 +1,4 @@
-include = "signoff/xcor_top.limits.toml"
+include = ["signoff/xcor_top.limits.toml", "signoff/xcor_top.bumps.toml"]
 design = "designs/xcor_top.json"
 patience = 4
 
@@ -73,3 +73,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched in layout; scan_en selects them"
+
+# crossings between clk and reg_clk, all in the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.ack_level", "u_regport.request_level"]
+reason = "the four-phase handshake of the register port: each level changes once per access and is held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.port_write", "u_regport.port_addr", "u_regport.port_wdata"]
+to = ["u_regport.access_write", "u_regport.access_addr", "u_regport.access_wdata"]
+reason = "held in reg_clk from the request until the acknowledge, and loaded in clk only through the clock gate that request_sync opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.rdata_compute"]
+to = ["u_regport.reg_rdata"]
+reason = "held in clk while ack_level is high, and loaded in reg_clk only through the clock gate that ack_sync opens"
+
+# resets: each is released through its own synchronizer; shift does not search crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_stage1"]
+modes = ["func"]
+reason = "asynchronous assertion and synchronous release of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.sync_stage1"]
+modes = ["func"]
+reason = "asynchronous assertion and synchronous release of the reg_clk domain"

@@ -32,16 +32,21 @@ step() {
 }
 
 # a sign-off run passes on PASS, OPEN or PARTIAL, and fails on FAIL, ERROR or no verdict
-signoff_step() {
+signoff_run() {
     local name=$1
     shift
-    echo "== $name"
     signoff "$@" >"$log/$name.log" 2>&1
     local status=$?
     if [ $status -eq 0 ] && ! tail -n 1 "$log/$name.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; then
         status=1
     fi
-    record "$name" $status
+    return $status
+}
+
+signoff_step() {
+    echo "== $1"
+    signoff_run "$@"
+    record "$1" $?
 }
 
 # layout runs go in the background while the simulations run
@@ -50,13 +55,24 @@ tile_place=$!
 make top-synth >"$log/top_synth.log" 2>&1 &
 top_synth=$!
 
+# function and coverage of both levels, side by side with the rest
+functions="lock,design,bench,coverage,mutants"
+signoff_run tile_function run signoff/xcor_tile.toml -j 2 --only $functions --out build/ci/signoff_tile &
+tile_function=$!
+signoff_run top_function run signoff/xcor_top.toml -j 2 --only $functions --out build/ci/signoff_top &
+top_function=$!
+
 step lock signoff lock
 step model python3 -m unittest discover -s model
 step solver_unit bash tests/unit/run_solver.sh
 step vis_acc_unit bash tests/unit/run_vis_acc.sh
 step four_state bash tests/xstate/run.sh
-signoff_step tile_function run signoff/xcor_tile.toml --only lock,design,bench,mutants --out build/ci/signoff_tile
-signoff_step top_function run signoff/xcor_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+
+echo "== tile_function, top_function"
+wait $tile_function
+record tile_function $?
+wait $top_function
+record top_function $?
 
 wait $tile_place
 record tile_place $?

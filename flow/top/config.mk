@@ -76,3 +76,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 # also took SLVT
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# GDS
+# the fakeram model ships without a layout; sign-off treats it as a black box
+export XCOR_TILE_GDS ?= $(XCOR_ROOT)/build/tile/results/asap7/xcor_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(XCOR_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram_256x64

@@ -157,10 +157,15 @@ foreach pin $::sram_clock_pins {
   puts "post_cts.tcl: [[$pin getInst] getName] clocked from [$net getName]"
 }
 
+source $::env(XCOR_ROOT)/flow/top/scan_restitch.tcl
+
 # the port budgets count from the mean arrival of the built tree, so the SDC is read again before repair
 read_sdc $::env(XCOR_SDC_FILE)
 estimate_parasitics -placement
 
+# the platform's *xp* pattern also bars the HB delay cells, which cover a hold miss in one cell where
+# buffers take three
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

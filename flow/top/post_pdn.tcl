@@ -62,8 +62,9 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-set file [open $::env(RESULTS_DIR)/power_sources.toml w]
-puts $file "# $columns x $rows bumps at [expr {$bump_pitch / $dbu}] um, 16 um pads"
+# sign-off reads the feed points from the repository, so the floorplan rewrites the committed copy
+set file [open $::env(XCOR_ROOT)/signoff/xcor_top.bumps.toml w]
+puts $file "# written by flow/top/post_pdn.tcl: $columns x $rows bumps at [expr {$bump_pitch / $dbu}] um, 16 um pads"
 puts $file "\[power\]"
 foreach net {VDD VSS} {
   puts $file "sources.$net = \[[join [dict get $sources $net] {, }]\]"

@@ -10,30 +10,68 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 TOP_SYNTH_FLOW = $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_SL"
 TOP_LAYOUT_FLOW = $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-# ORFS follows its own inputs only, so the stages are rerun here whenever a hook script changes
-TOP_SYNTH_INPUTS := $(wildcard rtl/*.sv) flow/top/config.mk flow/top/synth_blackbox.tcl flow/top/xcor_top.sdc
-TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_synth.v $(TILE_VIEWS)/xcor_tile.lef $(TILE_VIEWS)/xcor_tile_ss.lib \
-	$(TILE_VIEWS)/xcor_tile_ff.lib flow/tile/scan_swap.tcl $(addprefix flow/top/,geometry.tcl \
-	pre_floorplan.tcl floorplan.tcl pdn.tcl post_pdn.tcl layer_rc.tcl)
-TOP_PLACE_INPUTS := $(TOP_RESULTS)/2_floorplan.odb flow/top/scan_stitch.tcl flow/top/pre_resize.tcl \
-	flow/top/place_repair.tcl
+# a stage reruns when the content of its inputs changes, not their dates: each stage depends on a stamp
+# that holds the checksums of its input files and of config.mk up to the next stage's section, and the
+# stamp is rewritten only when those change
+TOP_STAMPS := $(TOP_WORK)/stamps
+.PHONY: FORCE
+FORCE:
 
-.PHONY: top-synth top-floorplan top-place
+define top_stamp
+$(TOP_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ sha1sum $(2); sed -n '1,/^# $(3)$$$$/p' $(TOP_CONFIG) | sha1sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_stamp,synth,$(wildcard rtl/*.sv) flow/top/synth_blackbox.tcl flow/top/xcor_top.sdc,floorplan))
+$(eval $(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.v $(TILE_VIEWS)/xcor_tile.lef \
+	$(TILE_VIEWS)/xcor_tile_ss.lib $(TILE_VIEWS)/xcor_tile_ff.lib flow/tile/scan_swap.tcl \
+	$(addprefix flow/top/,geometry.tcl pre_floorplan.tcl floorplan.tcl pdn.tcl post_pdn.tcl layer_rc.tcl),placement))
+$(eval $(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb \
+	$(addprefix flow/top/,scan_stitch.tcl pre_resize.tcl place_repair.tcl),clock tree and repair))
+$(eval $(call top_stamp,cts,$(TOP_RESULTS)/3_place.odb \
+	$(addprefix flow/top/,pre_cts.tcl post_cts.tcl scan_restitch.tcl),GDS))
+$(eval $(call top_stamp,grt,$(TOP_RESULTS)/4_cts.odb,GDS))
+$(eval $(call top_stamp,route,$(TOP_RESULTS)/5_1_grt.odb,GDS))
+$(eval $(call top_stamp,final,$(TOP_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.gds,none))
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 # synthesis alone needs no tile views, so CI runs it beside the tile's placement
 top-synth: $(TOP_RESULTS)/1_synth.v
 
-$(TOP_RESULTS)/1_synth.v: $(TOP_SYNTH_INPUTS)
+$(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth.sha
 	$(TOP_SYNTH_FLOW) do-yosys-canonicalize do-yosys
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $@
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_INPUTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_LAYOUT_FLOW) synth
 	$(TOP_LAYOUT_FLOW) do-floorplan
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_PLACE_INPUTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(TOP_LAYOUT_FLOW) do-place
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(TOP_LAYOUT_FLOW) do-cts
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha
+	$(TOP_LAYOUT_FLOW) do-grt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha
+	$(TOP_LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha
+	$(TOP_LAYOUT_FLOW) do-finish do-gds
