@@ -18,7 +18,7 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 FORCE:
 
 define top_stamp
-$(TOP_STAMPS)/$(1).sha: FORCE
+$(TOP_STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
 	@{ sha1sum $(2); sed -n '1,/^# $(3)$$$$/p' $(TOP_CONFIG) | sha1sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
