@@ -147,6 +147,7 @@ module xcor_spine_stop
     if (rst_n) begin
       north_merge_free: assert (!(north_d_valid && north_chain_valid));
       south_merge_free: assert (!(south_d_valid && south_chain_valid));
+      bank_in_range: assert (!tile_valid || int'(tile_bank) < BANKS);
     end
   end
 

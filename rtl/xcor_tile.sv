@@ -403,6 +403,4 @@ module xcor_tile
   // the chain is stitched in layout
   assign scan_out = 1'b0;
 
-  bank_in_range : assert property (@(posedge clk) disable iff (!port_rst_n) !port_valid || int'(port_bank) < BANKS);
-
 endmodule
