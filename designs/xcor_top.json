@@ -32,7 +32,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 16,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=back_to_back",
