@@ -21,9 +21,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
+# the tiles draw about 20 mA each through their M6 pins, and with M7 at a 10.8 um pitch and 1.6 um
+# straps on M8 and M9 the drop to those pins read 3.2% (VSS) and 4.7% (VDD) against 2%
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0
 
 # the deck's via spacing needs wider cut pitches than pdngen's between M6 and M7 and between M8 and M9
 add_pdn_connect -grid top -layers {M1 M2}

@@ -19,11 +19,11 @@ if {$removed != [llength $tile_boxes]} {
   error "post_pdn.tcl: $removed M6 keep-outs removed for [llength $tile_boxes] tiles"
 }
 
-# feed points for the power grid analysis: a regular bump array at a 40 um pitch, VDD and VSS
+# feed points for the power grid analysis: a regular bump array at a 30 um pitch, VDD and VSS
 # alternating like a checkerboard, each bump a 16 um pad that lands on every M9 strap of its net under it
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set bump_pitch [expr {40 * $dbu}]
+set bump_pitch [expr {30 * $dbu}]
 set pad [expr {16 * $dbu}]
 
 set straps {VDD {} VSS {}}

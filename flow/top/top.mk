@@ -75,3 +75,19 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha
 	$(TOP_LAYOUT_FLOW) do-finish do-gds
+
+# the last setup, hold and slew misses are mended on the routed database by flow/top/eco.tcl, which
+# writes the eco variant's 6_1_fill; its report and GDS come from the flow's own final steps
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco
+TOP_ECO_FLOW = $(TOP_LAYOUT_FLOW) FLOW_VARIANT=eco
+
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.gds flow/top/eco.tcl,none))
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco.sha
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report do-gds

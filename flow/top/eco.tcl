@@ -1,0 +1,301 @@
+# timing and electrical ECO on the routed top: reads base/6_final, writes 6_1_fill of the eco variant
+source $::env(SCRIPTS_DIR)/load.tcl
+set base $::env(RESULTS_DIR)/../base
+load_design ../base/6_final.odb ../base/6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the routed parasitics serve both corners, which share one set of RC rules
+read_spef -corner slow $base/6_final.spef
+read_spef -corner fast $base/6_final.spef
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc place_beside {inst iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# constants: synthesis without ABC leaves tie cells that drive inverters and buffers, and ties with
+# dozens of loads, whose long nets break the slew limit at sign-off though they never switch, so each
+# inverter or buffer of a constant becomes a tie of its value, and each load gets a tie of its own
+set tie_high [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
+set tie_low [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+set replaced 1
+set constant_gates 0
+while {$replaced} {
+  set replaced 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(INV|BUF)} $master kind]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $input]
+    if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set high [string match TIEHI* [[[$driver getInst] getMaster] getName]]
+    if {$kind eq "INV"} {
+      set high [expr {!$high}]
+    }
+    set tie [odb::dbInst_create $block [expr {$high ? $tie_high : $tie_low}] eco_tie_[$inst getName]]
+    lassign [$inst getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    [$tie findITerm [expr {$high ? "H" : "L"}]] connect $output
+    if {![llength [input_loads $input]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $input
+    }
+    incr replaced
+    incr constant_gates
+  }
+}
+
+set split_loads 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  set pin [expr {[string match TIEHI* [$master getName]] ? "H" : "L"}]
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach load [lrange [input_loads $net] 1 end] {
+    set tie [odb::dbInst_create $block $master eco_tie_[incr split_loads]]
+    place_beside $tie $load
+    set tie_net [odb::dbNet_create $block eco_tie_net_$split_loads]
+    $load disconnect
+    $load connect $tie_net
+    [$tie findITerm $pin] connect $tie_net
+  }
+}
+puts "eco.tcl: $constant_gates gates of constants replaced by ties, $split_loads tie loads given ties of their own"
+
+# output ports that share their net with logic get a buffer of their own (the stitch gave two scan outputs none)
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [input_loads $net]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer eco_output_[$bterm getName]]
+  set port_net [odb::dbNet_create $block eco_port_[$bterm getName]]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "eco.tcl: [$bterm getName] buffered"
+}
+global_connect
+
+# clock leaf nets that the tree stretched along the spine (one spans 160 um, with 95 ps of slew at
+# TT against 60) get a buffer for their far sinks
+proc location_um {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+proc is_register {inst} {
+  regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]
+}
+
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [location_um $driver] driver_x driver_y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [input_loads $net] {
+    if {![is_register [$load getInst]]} {
+      continue
+    }
+    lassign [location_um $load] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 60.0} {
+      lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far]} {
+    set count [llength $far]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far \
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name eco_leaf_[incr split_leaves]
+  }
+}
+puts "eco.tcl: $split_leaves clock leaf nets split"
+
+# port registers of clk more than 35 ps ahead of their mean take a clock buffer of their own, so that
+# the port skew stays within 5% of the period
+proc port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match in_* [$bterm getName]] && ![string match gain_* [$bterm getName]]} {
+      continue
+    }
+    set queue [list [list [$bterm getNet] 0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item net depth
+      if {$net eq "NULL" || $depth > 8} {
+        continue
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        set next [input_loads $net]
+      } else {
+        set next [driver_of $net]
+      }
+      foreach iterm $next {
+        set inst [$iterm getInst]
+        if {[$inst isBlock]} {
+          continue
+        }
+        if {[is_register $inst]} {
+          if {![string match ICG* [[$inst getMaster] getName]]} {
+            dict set registers [$inst getName] $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {([$bterm getIoType] eq "INPUT" && [$other isOutputSignal]) ||
+              ([$bterm getIoType] ne "INPUT" && [$other isInputSignal])} {
+            lappend queue [list $other_net [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  dict values $registers
+}
+
+set registers [port_registers $block]
+set arrivals {}
+foreach inst $registers {
+  lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set delayed 0
+foreach inst $registers arrival $arrivals {
+  if {$arrival < $mean - 35.0} {
+    set pin [$inst findITerm CLK]
+    lassign [location_um $pin] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+      -location [list $x $y] -buffer_name eco_skew_[incr delayed]
+    puts [format "eco.tcl: %s clocked %.1f ps ahead of the port registers' mean, delayed" [$inst getName] \
+      [expr {$mean - $arrival}]]
+  }
+}
+puts [format "eco.tcl: %d port registers of clk, mean arrival %.1f ps at SS" [llength $registers] $mean]
+
+# slew, then setup and hold with the HB delay cells, as after the tree; the routed parasitics stay in
+# use, since estimates from the global routes read setup 49 ps better than sign-off on the worst path
+repair_design -verbose
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -setup -setup_margin 20 -verbose
+
+# flat timing of the first routed top read hold into tile 6 26 ps worse than the tile's Liberty view
+# does, with 220 ps of slew at the tile's clock pin, so paths into the tiles are repaired against 30 ps
+# more hold uncertainty; the SDC written above keeps the constraints' own figure
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xcor_tile"} {
+    set_clock_uncertainty -hold 38 [get_pins [$inst getName]/clk]
+  }
+}
+repair_timing -hold -hold_margin 15 -verbose
+
+# legalize: only new and resized cells move
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco.tcl: [llength $touched] cells new or resized"
+
+# nets on new, resized or moved cells lose their wires and are routed again
+set rerouted 0
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "eco.tcl: $rerouted nets rerouted"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
