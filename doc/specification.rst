@@ -666,9 +666,9 @@ The scan pins are not tied to an edge by this plan and are placed by the pin scr
      - up to M7
    * - power
      - M1 and M2 rails, M5 and M6 straps, pins on M6
-     - M8 and M9 over the whole die from a regular bump array, stacked vias to the
-       tiles' M6 pins, to the SRAMs through M5 straps and to the top's own rows
-       through M5 and M6 straps
+     - M8 and M9 over the whole die from a regular 30 um bump array, M7 straps
+       down to the tiles' M6 pins, to the SRAMs through M5 and M6 straps and to
+       the top's own rows through M5 and M6 straps
 
 Sizes and margins
 -----------------
@@ -802,8 +802,18 @@ IR drop
 ~~~~~~~
 
 The static drop of 3% per rail is split into 2% for the top, from the bumps to the
-tile pins, and 1% inside the tile, because the two drops add. At 0.63 V these are
-12.6 mV and 6.3 mV. Each SRAM counts 3 mW.
+tile pins, and 1% inside the tile, because the two drops add. Sign-off takes the drop
+at the typical corner (0.7 V), where these are 14 mV and 7 mV. Each SRAM counts 3 mW.
+
+The workload draws about 232 mW at TT, 2.4 W/mm\ :sup:`2` over the die, and each tile
+about 14 mW (20 mA) through its M6 pins. The kit's rules give M7 to M9 0.401 ohm a
+square, so the top's grid is sized by width rather than by layer. It uses M7 straps
+0.544 um wide at a 5.4 um pitch, which cross every tile's M6 pins, and M8 and M9
+straps 2.0 um wide (the layers' widest wire) at a 6.0 um pitch for each rail, 1 um
+apart as the spacing table asks of wide wires, so each rail covers a third of both
+layers. The bumps form a 30 um checkerboard of 16 um pads, 44 for each rail, and
+every M9 strap under a pad is a feed point. With 1.6 um straps at 10 um, M7 at
+10.8 um and 40 um bumps, the first routed top read 4.70% on VDD and 3.15% on VSS.
 
 SLVT
 ~~~~

@@ -46,7 +46,7 @@ step tile_scan make scan-tile
 step tile_signoff signoff_level signoff/xcor_tile.toml -j "$jobs" --record
 
 # top on the tile's routed views
-step top_layout make top-final
+step top_layout make top-eco
 step top_checks make top-checks
 step top_scan make scan-top
 step top_signoff signoff_level signoff/xcor_top.toml -j "$jobs" --record
@@ -54,6 +54,7 @@ step top_signoff signoff_level signoff/xcor_top.toml -j "$jobs" --record
 # across the hierarchy
 step flat_timing make flat-timing
 step four_state make four-state
+step check_tests make check-tests
 
 echo "signoff: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

@@ -26,4 +26,11 @@ scan-tile:
 	bash tests/scan/run.sh tile $(TILE_RESULTS)/6_final.odb
 
 scan-top: scan-tile
-	bash tests/scan/run.sh top $(TOP_RESULTS)/6_final.odb
+	bash tests/scan/run.sh top $(TOP_ECO_RESULTS)/6_final.odb
+
+.PHONY: check-tests
+
+# the top's floorplan check and the flat timing script, each shown to fail on bad inputs
+check-tests:
+	bash tests/checks/run_top.sh
+	bash tests/checks/run_flat.sh

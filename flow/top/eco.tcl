@@ -1,7 +1,9 @@
-# timing and electrical ECO on the routed top: reads base/6_final, writes 6_1_fill of the eco variant
+# one round of the timing and electrical ECO on the routed top: reads 6_final of the variant named by
+# ECO_SOURCE and writes 6_1_fill of its own variant
 source $::env(SCRIPTS_DIR)/load.tcl
-set base $::env(RESULTS_DIR)/../base
-load_design ../base/6_final.odb ../base/6_final.sdc
+set source $::env(ECO_SOURCE)
+set base $::env(RESULTS_DIR)/../$source
+load_design ../$source/6_final.odb ../$source/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -126,8 +128,13 @@ foreach bterm [$block getBTerms] {
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
+  # placed 3 um inside the core from its port, since a cell on the core's edge left the port net open
   set box [$bterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set inset [expr {3 * $dbu}]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "eco.tcl: [$bterm getName] buffered"
 }
@@ -170,8 +177,15 @@ foreach net [$block getNets] {
   }
   if {[llength $far]} {
     set count [llength $far]
+    set name eco_leaf_[incr split_leaves]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far \
-      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name eco_leaf_[incr split_leaves]
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name $name
+
+    # the new buffer hangs beside the leaf buffer, not below it, so its registers keep their arrival
+    set split [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
+    set split [$split findITerm A]
+    $split disconnect
+    $split connect [[[$driver getInst] findITerm A] getNet]
   }
 }
 puts "eco.tcl: $split_leaves clock leaf nets split"
@@ -256,7 +270,41 @@ foreach inst [$block getInsts] {
     set_clock_uncertainty -hold 38 [get_pins [$inst getName]/clk]
   }
 }
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 20 -setup_margin 30 -verbose
+
+# repair_design sizes by its own wire estimates, which this session lacks for routed nets, so each net
+# whose routed slew breaks the limit gets a buffer halfway between its driver and its loads
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set slew_nets [get_full_name $net] $net
+  }
+}
+set slew_buffers 0
+dict for {name net} $slew_nets {
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {$driver eq "" || ![llength $loads] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set db_driver [sta::sta_to_db_pin $driver]
+  lassign [location_um $db_driver] driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [location_um [sta::sta_to_db_pin $load]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name eco_slew_[incr slew_buffers] \
+    -location [list [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]]
+}
+puts "eco.tcl: $slew_buffers nets over the slew limit buffered"
 
 # legalize: only new and resized cells move
 set touched {}

@@ -24,8 +24,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # the tiles draw about 20 mA each through their M6 pins, and with M7 at a 10.8 um pitch and 1.6 um
 # straps on M8 and M9 the drop to those pins read 3.2% (VSS) and 4.7% (VDD) against 2%
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0
+# 2 um is the widest M8 and M9 wire, and from 1 um up the spacing table asks 1 um between long straps
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # the deck's via spacing needs wider cut pitches than pdngen's between M6 and M7 and between M8 and M9
 add_pdn_connect -grid top -layers {M1 M2}

@@ -76,18 +76,23 @@ top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha
 	$(TOP_LAYOUT_FLOW) do-finish do-gds
 
-# the last setup, hold and slew misses are mended on the routed database by flow/top/eco.tcl, which
-# writes the eco variant's 6_1_fill; its report and GDS come from the flow's own final steps
-TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco
-TOP_ECO_FLOW = $(TOP_LAYOUT_FLOW) FLOW_VARIANT=eco
+# the last setup, hold and slew misses are mended on the routed database by flow/top/eco.tcl in two
+# rounds: the first (variant eco1) sees new nets without parasitics, so the second (eco2) repairs what
+# the first round's own routing left; each round's report and GDS come from the flow's final steps
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco2
 
-$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.gds flow/top/eco.tcl,none))
+define top_eco_round
+$(eval $(call top_stamp,$(2),$(TOP_WORK)/results/asap7/xcor_top/$(1)/6_final.gds flow/top/eco.tcl,none))
+
+$(TOP_WORK)/results/asap7/xcor_top/$(2)/6_final.gds: $(TOP_STAMPS)/$(2).sha
+	mkdir -p $$(@D)
+	$(TOP_LAYOUT_FLOW) FLOW_VARIANT=$(2) ECO_SOURCE=$(1) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
+	$(TOP_LAYOUT_FLOW) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
+
+$(eval $(call top_eco_round,base,eco1))
+$(eval $(call top_eco_round,eco1,eco2))
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco.sha
-	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO_FLOW) do-6_report do-gds
