@@ -341,8 +341,36 @@ foreach inst $touched {
 puts "eco.tcl: $rerouted nets rerouted"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1
+# the router can stop with DRT-1231 on pins beside new cells whose nets kept their wires; those nets
+# lose their wires too and the route runs again (the pins are read back from this session's log)
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set blocked_pins {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin ni $blocked_pins} {
+      lappend pins $pin
+      lappend blocked_pins $pin
+    }
+  }
+  if {$attempt >= 4 || ![llength $pins]} {
+    error "eco.tcl: detailed routing failed: $message"
+  }
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco.tcl: [llength $pins] nets without pin access lose their wires, route attempt [expr {$attempt + 1}]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -9,8 +9,9 @@ described in [doc/specification.rst](doc/specification.rst), its ports and regis
 [doc/interface.rst](doc/interface.rst), and the plan's review in
 [doc/design_review.rst](doc/design_review.rst).
 
-**The design is not signed off.** Neither level has a sign-off run without failures yet
-(see the table and `signoff/pending`).
+**The design is not signed off.** The tile passes `signoff`; the top has a routed
+database and GDS, and the misses of its last sign-off run are listed in
+`signoff/pending` and in the table below.
 
 ![Routed tile, upper metals](runs/tile-route.png)
 
@@ -20,81 +21,62 @@ along the south edge.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS, 26 checks; top: not run beyond `--only` and `--early` | tile route 2 |
-| compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +100.7 ps, routed and extracted | tile route 2 |
-| hold, tile | met at FF with 8 ps uncertainty | +14.4 ps | tile route 2 |
-| compute clock, top | 941 ps at SS | WNS +0.4 ps after the clock tree and repair, not routed (estimate: typical-only SRAM view) | top clock tree 1 |
-| hold, top | met at FF | +9.8 ps after the clock tree, with 6,755 hold buffers, not routed | top clock tree 1 |
-| register clock | 200 MHz, asynchronous | constrained and checked by `--early` only | CI |
-| solver iteration | at most 2,000 cycles | 1,059 cycles | top bench, test=workload |
-| static IR drop | tile 1%, top 2% of the supply | tile 0.52%; top not run | tile route 2 |
-| SLVT share | at most 25% at each level | tile 0.1%; top 4 cells after placement | tile route 2, top placement 2 |
-| tile floorplan | 56% utilization, about 3:2, ports on the south edge | 55.5% placed, 89.1 x 59.4 um (1.50), ports on M5 on the south edge | tile placement 1 |
-| reserved M6 band | a third of the M6 tracks over each tile free for the top | abstract free of M6 below 19.8 um of 59.4 | tile route 2 |
-| bit slices | every scripted register within 1 um of its site in the routed tile | 2,176 registers, worst 0.000 um | tile route 2 |
-| top floorplan | two rows of six tiles, channels at most 12 um, SRAMs east | 676.9 x 145.3 um, 6 um channels, 14 um spine | top placement 2 |
-| cells, tile | about 23,000 (ceiling 46,000) | 17,429 logic cells, 2,853 flops | tile route 2 |
-| cells, top's own logic | about 19,000 (ceiling 38,000) | 37,504 placed, about 44,700 with the clock tree and hold buffers | top placement 2, top clock tree 1 |
+TOP_TABLE
 
 ## Building
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, default
-`/opt/orfs/flow`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
-Python 3 with NumPy, and the sign-off command `signoff`, which judges every level.
+`/opt/orfs/flow`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout, Python 3 with NumPy, and the sign-off command `signoff`, which judges
+every level.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: everything that CI runs (8 minutes on a clean clone of main, 15 cores) |
+| `make ci` | the test command: everything that CI runs (17 minutes on a clean clone, 15 cores, beside a layout run) |
+| `make signoff` | every level from synthesis to GDS, `signoff run` on each, and the project's own checks (`flow/signoff.sh`; hours) |
 | `make tile-place`, `make tile-final` | the tile through placement, or to GDS |
-| `make tile-views` | the tile's abstract LEF and SS and FF Liberty models |
-| `make top-synth`, `make top-place` | the top through synthesis, or placement |
+| `make tile-views TILE_VIEW_STAGE=6_final` | the tile's abstract LEF and SS, TT and FF Liberty models, one corner a session |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top by stage |
+| `make top-eco` | the two ECO rounds on the routed top (`flow/top/eco.tcl`), whose second round is the top's final database |
+| `make top-checks`, `make tile-checks`, `make tile-bitslice-check` | the floorplan, layer, Vt and bit-slice targets |
+| `make flat-timing` | the top and its twelve tiles in one OpenSTA session, at SS and at FF |
+| `make scan-tile`, `make scan-top` | the scan shift simulation through every chain of the routed netlists |
 | `make model-test`, `make unit-test`, `make four-state` | the model's tests, the unit benches, the four-state reset check |
-| `make scan-tile`, `make scan-top` | the scan shift simulation through every chain |
+| `make check-tests` | the top check and the flat timing script on bad inputs, where each must fail |
 | `make cases` | rewrites the scenario files in tests/cases from the model |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on both levels, the model's
-tests, the unit benches, the four-state check, the tile's flow through global placement
-with its constraint, legality, supply, floorplan and Vt checks, the top's synthesis, and
-`signoff run --early` on both levels. Results go to `build/`, which is best made a link to
-a cache folder.
+The top's stages follow stamps that hold checksums of their inputs, so a stage is redone
+when the content of its scripts, RTL or earlier results changes, not their dates. The
+tile's stages follow ORFS's own rules by date. Results go to `build/`, which is best made
+a link to a cache folder.
+
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels,
+the model's tests, the unit benches, the four-state check, the tile's flow through global
+placement with its constraint, legality, supply, floorplan and Vt checks, the top's
+synthesis, and `signoff run --early` on both levels.
 
 ## Own checks
 
 `signoff` is the sign-off. The project's own scripts cover what it does not measure:
-the scan shift simulation (`tests/scan`), the four-state reset check (`tests/xstate`), the
-floorplan and scan targets (`flow/check_floorplan.tcl`), the SLVT share
-(`flow/vt_count.tcl`), and the unit benches of the solver and the visibility accumulator
-(`tests/unit`).
+the scan shift simulation (`tests/scan`), the four-state reset check (`tests/xstate`),
+flat timing across the hierarchy (`flow/flat_timing.tcl`), the tile's floorplan and scan
+targets (`flow/check_floorplan.tcl`), the top's floorplan and layer targets
+(`flow/top/check_top.tcl`), the SLVT share (`flow/vt_count.tcl`), the bit-slice sites
+(`flow/check_bitslice.tcl`), and the unit benches of the solver and the visibility
+accumulator (`tests/unit`).
 
 ## Status
 
-The tile is signed off (tile route 2, `signoff run signoff/xcor_tile.toml`, SIGNOFF
-PASS). Its abstract and SS, TT and FF Liberty models are written from the routed database
-by `make tile-views TILE_VIEW_STAGE=6_final`, and the bit-slice placement script is
-rebuilt by make from the synthesized netlist.
+STATUS_TEXT
 
-The top is placed, and its clock tree meets setup at SS (+0.4 ps) and hold at FF
-(+9.8 ps) after repair, with the flow's own timing (top clock tree 1). That took 6,755
-hold buffers, which put the top's own logic at about 44,700 cells, over its ceiling of
-38,000. Routing, flat timing across the hierarchy and the top's full sign-off have not
-been run, so its IR drop and routed timing are unknown. The top's own logic was already
-about twice its planned size before the tree, almost all of it in the solver.
+## RTL freeze
 
-RTL freeze has not been declared. Coverage runs in the tile's full sign-off (100% of lines
-and branches) but not yet in CI or at the top.
+RTL freeze is declared with this revision. The last RTL change moved the bank-range
+assertion from the tile's port to the spine stop that drives it, after the top's
+gate-level runs had failed on it from random starts; the synthesized netlist of the top
+differs from the one before only in source-line attributes. Coverage runs in CI from
+now on. An RTL change after freeze needs a reason from a report, a review or a failing
+test.
 
-At the top the benches caught 30 of 30 drawn mutants and 19 of 20 in control logic in
-the first mutant run. The survivor, `advance` stuck at 1 in the solver's weight phase, is
-caught by the bench run test=weight_stalls, which sweeps a register read across the
-solver's weight requests. With it the CI run on a clean clone caught 30 of 30 and 20 of
-20.
-
-BANKS is 3. Neither level is near its planned cell count with any BANKS (the tile under,
-the top over), and 3 is nearest overall (tile placement 1 record).
-
-The solver keeps the plan's rule of forcing the reference dish to (32767, 0). The model
-found that this pulls the other dishes' common rotation back by only about a thirtieth
-per iteration, so a solve from unity gains can leave a common rotation of several degrees
-that dies away over later solves (doc/design_review.rst, row M1).
+At freeze the placed tile is 89.1 x 59.4 um (5,292.5 um2, core 86.94 x 57.24 um) at 56%
+utilization, and the top die that it gives is 676.944 x 145.260 um, 98,332.9 um2.
