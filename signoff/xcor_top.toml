@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/results/asap7/xcor_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/xcor_top/eco2/6_final.odb"
-gds = "build/top/results/asap7/xcor_top/eco2/6_final.gds"
+odb = "build/top/results/asap7/xcor_top/eco1/6_final.odb"
+gds = "build/top/results/asap7/xcor_top/eco1/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

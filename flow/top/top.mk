@@ -76,10 +76,11 @@ top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha
 	$(TOP_LAYOUT_FLOW) do-finish do-gds
 
-# the last setup, hold and slew misses are mended on the routed database by flow/top/eco.tcl in two
-# rounds: the first (variant eco1) sees new nets without parasitics, so the second (eco2) repairs what
-# the first round's own routing left; each round's report and GDS come from the flow's final steps
-TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco2
+# the last setup, hold and slew misses are mended on the routed database by flow/top/eco.tcl (variant
+# eco1, whose report and GDS come from the flow's final steps) and signed off from there; a second
+# round on its result (make top-eco2) repairs what the first round's routing left, since the first
+# round's new nets had no parasitics while it repaired
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco1
 
 define top_eco_round
 $(eval $(call top_stamp,$(2),$(TOP_WORK)/results/asap7/xcor_top/$(1)/6_final.gds flow/top/eco.tcl,none))
@@ -94,5 +95,7 @@ endef
 $(eval $(call top_eco_round,base,eco1))
 $(eval $(call top_eco_round,eco1,eco2))
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco2
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+top-eco2: $(TOP_WORK)/results/asap7/xcor_top/eco2/6_final.gds
