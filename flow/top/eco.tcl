@@ -73,7 +73,7 @@ while {$replaced} {
     if {$kind eq "INV"} {
       set high [expr {!$high}]
     }
-    set tie [odb::dbInst_create $block [expr {$high ? $tie_high : $tie_low}] eco_tie_[$inst getName]]
+    set tie [odb::dbInst_create $block [expr {$high ? $tie_high : $tie_low}] eco_constant_[expr {$constant_gates + 1}]]
     lassign [$inst getLocation] x y
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
@@ -122,8 +122,10 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || ![llength [input_loads $net]]} {
     continue
   }
-  set buffer [odb::dbInst_create $block $port_buffer eco_output_[$bterm getName]]
-  set port_net [odb::dbNet_create $block eco_port_[$bterm getName]]
+  # bus brackets stay out of the new names, which the extracted parasitics could not match
+  set stem [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer eco_output_$stem]
+  set port_net [odb::dbNet_create $block eco_port_$stem]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
