@@ -17,8 +17,8 @@ top placement 3    placed       -15.6 ps  -228 ps   --        not run   --     -
 top clock tree 1   clock tree   +0.4 ps   0 ps      +9.8 ps   not run   --     --          top-cts-1.rst
 top clock tree 2   global rt.   -0.9 ps   -0.9 ps   +10.0 ps  0         --     --          top-cts-2.rst
 top route 1        GDS          -49.5 ps  -149 ps   -24.1 ps  0         0      5,866       top-route-1.rst
-top route 2 base   GDS          -8.6 ps   -40 ps    -10.6 ps  0         --     --          top-route-2.rst
-top route 2 eco1   GDS, ECO     -36.9 ps  -296 ps   -4.9 ps   0         0      --          top-route-2.rst
+top route 2 base   GDS          -8.6 ps   -40 ps    -10.6 ps  0         0      --          top-route-2.rst
+top route 2 eco1   GDS, ECO     -36.9 ps  -296 ps   -4.9 ps   0         0      6,499       top-route-2.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.

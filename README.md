@@ -26,12 +26,12 @@ tiles, and the SRAMs and solver at the east end.
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile route 2 (run again after RTL freeze) |
-| sign-off, top | SIGNOFF PASS | not signed off: slack, clocks, parasitics, power and ir miss (see `signoff/pending`); lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure, placement, grid, routing, macros, lvs, electrical and the timing constraint checks pass | top route 2 (eco1) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, parasitics, power and ir miss (see `signoff/pending`); the other 24 checks pass, DRC and LVS among them | top route 2 (eco1) |
 | compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +100.7 ps, routed and extracted | tile route 2 |
 | hold, tile | met at FF with 8 ps uncertainty | +14.4 ps | tile route 2 |
 | compute clock, top | 941 ps at SS | setup -36.9 ps on 23 endpoints in the solver's MAC (estimate: typical-only SRAM view) | top route 2 (eco1) |
 | hold, top | met at FF | -4.9 ps on one clock-gate enable | top route 2 (eco1) |
-| flat timing across the hierarchy | met at SS and FF | setup -33.5 ps, hold -24.1 ps, -6.9 ps into a tile; not run on top route 2 | top route 1 |
+| flat timing across the hierarchy | met at SS and FF | setup -36.9 ps and hold -4.9 ps (the top's own misses); hold +24.6 ps into the tiles, +11.8 ps out of them, +8.4 ps inside a tile | top route 2 (eco1), `make flat-timing` |
 | port skew, top | within 5% of the period (47 ps) | 55.5 ps on one of 293 port registers | top route 2 (eco1) |
 | register clock | 200 MHz, asynchronous | met; crossings listed and proved by structure | top route 2 (eco1) |
 | solver iteration | at most 2,000 cycles | 1,059 cycles | top bench, test=workload |
@@ -44,7 +44,7 @@ tiles, and the SRAMs and solver at the east end.
 | scan | full scan at both levels | tile: one chain of 2,853 flops; top: chains of 6,294 and 87 own flops and two of 17,118 through the tiles, all shifted on the routed netlists | tile route 2, top route 2 (eco1) |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% with four written exclusions | top route 2, CI |
 | cells, tile | about 23,000 (ceiling 46,000) | 17,429 logic cells, 2,853 flops | tile route 2 |
-| cells, top's own logic | about 19,000 (ceiling 38,000) | 38,590 synthesized; about 43,150 placed with the tree, hold and ECO cells | top route 2 (eco1) |
+| cells, top's own logic | about 19,000 (ceiling 38,000) | 38,296 synthesized; 46,655 placed with taps, the tree, hold and ECO cells | top route 2 (eco1) |
 
 Every top figure rests on the SRAMs' typical-only model (10% derate) and is an estimate
 where SRAM paths are involved.
@@ -111,9 +111,9 @@ first round.
 
 The top's own logic is about twice its planned size, almost all of it in the solver.
 Flat timing of top route 1 found a hold miss of 6.9 ps into tile 6 that the top's
-Liberty-based run did not see (the tile's clock pin sees 220 ps of slew there); the ECO
-repairs paths into the tiles against 30 ps more hold uncertainty, and flat timing has not
-yet been run on top route 2.
+Liberty-based run did not see (the tile's clock pin sees 220 ps of slew there). The ECO
+repairs paths into the tiles against 30 ps more hold uncertainty, and on top route 2 flat
+timing reads +24.6 ps there and finds only the top's own two misses.
 
 The solver keeps the plan's rule of forcing the reference dish to (32767, 0). The model
 found that this pulls the other dishes' common rotation back by only about a thirtieth
