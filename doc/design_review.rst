@@ -92,8 +92,11 @@ which has no fix in this design.
      - The unit sizes summed to 17,500 cells against 23,000 per tile and left out
        about 2,200 SRAM hold buffers at the top.
      - minor
-     - The unit sizes were restated, with the hold buffers listed.
-     - first synthesis cell counts, in ``runs/``
+     - The unit sizes were restated, with the hold buffers listed, and then
+       corrected to the synthesized count of each unit, 18,726 per tile and 38,296
+       in the top's own logic against the estimates of 23,000 and 19,000.
+     - synthesized cell count of each unit (specification, Planned size), from the
+       synthesis of tile route 2 and top route 2
    * - DR10
      - The clock-gate wrapper named ``ICGx1_ASAP7_75t_R``, a third threshold
        flavour beside LVT and SLVT.

@@ -353,92 +353,222 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 44 14 16
+   :widths: 20 8 72
 
    * - Unit
      - Level
      - Function
-     - Planned cells
-     - First synthesis
    * - ``xcor_tile``
      - tile
      - the cells, the port registers, operand fan-out, 16:1 dump OR tree, scan and
        clock tree
-     - 23,000
-     - 18,726
    * - ``xcor_cell``
      - tile
      - operand registers, conjugate multiply, bank controls, three 40-bit banks
        with one clock gate each
-     - 16 x 1,200
-     -
    * - tile edge
      - tile
      - input registers, operand fan-out buffers, 16:1 dump OR tree with two
        register levels, dump register
-     - 3,800
-     -
    * - ``xcor_ingest``
      - top
      - ingest handshake, slot frame, set counter and epoch, dump schedule, dump
        flag delay
-     - 800
-     -
    * - ``xcor_spine_stop``
      - top
      - group select and registers for two tiles, dump chain merge, spine pipeline
-     - 6 x 700
-     -
    * - ``xcor_vis_acc``
      - top
      - dump ordering, saturating read-modify-write, block exponent, half swap
-     - 2,000
-     -
    * - ``xcor_solver``
      - top
      - weights, read sequencer, shift and round (``xcor_shift_round``), complex
        multiply-accumulate (``xcor_complex_mac``, ``xcor_booth_mul``,
        ``xcor_prefix_adder``), phasor (``xcor_cordic``), two working gain rings and
        the result ring (3 x 32 x 32 bits)
-     - 8,000
-     - about 17,700 generic, 20,000 to 25,000 mapped
    * - ``xcor_regport``
      - top
      - ``reg_clk`` front end, handshake synchronizers, register file, readback mux
-     - 1,500
-     -
    * - SRAM input buffers
      - top
      - hold buffers on the 74 inputs of each of the six SRAMs, about five per
        input, for the SRAM model's 50 ps hold requirement
-     - 2,200
-     -
    * - ``xcor_sram``, ``xcor_clock_gate``, ``xcor_sync``
      - both
      - wrappers of ``fakeram_256x64``, ``ICGx1_ASAP7_75t_L`` (SE on ``scan_en``) and a
        two-flop synchronizer
-     -
-     -
 
-The tile's count is from its first ORFS synthesis, which has 2,853 flops, and its
-placement run has 18,033 logic cells. The top's own logic comes to about 24,000
-cells and 6,271 flops in a Yosys generic count, against the planned 19,000 and
-5,000. The solver's figures are Yosys counts of the solver alone, generic and mapped.
-Its three gain rings hold 3,072 flops.
+Planned size
+~~~~~~~~~~~~
+
+The planned size of each unit is its cell count in the synthesis of tile route 2
+and top route 2, at BANKS = 3. Both levels are synthesized hierarchically, so every
+module keeps its own cells, and the count below assigns each gate of a module to the
+registers or ports that its output reaches. Flops are ``DFFHQNx1_ASAP7_75t_L`` in
+synthesis, and the floorplan replaces them by ``SDFHx1_ASAP7_75t_L`` scan flops. The
+estimates are the figures that the design started from, 23,000 cells per tile and
+19,000 in the top's own logic, with the split by unit where one was made.
+
+.. list-table:: Planned size by unit
+   :header-rows: 1
+   :widths: 20 13 13 54
+
+   * - Unit
+     - Estimate
+     - Synthesized cells
+     - What the cells are
+   * - ``xcor_cell``, sixteen
+     - 16 x 1,200
+     - 17,983 (1,098 to 1,180 each)
+     - 256 operand flops. The conjugate multiplies with 288 product flops (9,100).
+       1,920 bank flops with the 3:1 bank selects and the 20-bit update adders
+       (7,454). The dump gating (700). The bank controls, 64 flops, and 48 clock
+       gates (473).
+   * - tile edge
+     - 3,800
+     - 743
+     - 73 input port flops and 8 operand-stage control flops with 17 gates. The dump
+       OR tree with its 200 register bits, the 40 ``d_data`` flops and the four
+       valid flops (645, of which 194 are inverters). Synthesis adds no operand
+       fan-out buffers.
+   * - ``xcor_tile``
+     - 23,000
+     - 18,726
+     - 2,853 flops
+   * - ``xcor_ingest``
+     - 800
+     - 1,116
+     - 373 flops, 256 of them the held set, and 333 inverters on flop outputs. The
+       set counter, epoch, integration lengths, dump schedule and the ten-stage flag
+       delay (350 gates). One clock gate.
+   * - ``xcor_spine_stop``, six
+     - 6 x 700
+     - 6,462 (831 to 1,328 each)
+     - 1,404 flops (the tile input registers of every stop, the set bus registers of
+       stops 1 and 3, the chain registers of stops 1, 3 and 5) and 1,404 inverters on
+       their outputs. 1,076 buffers that carry the set bus through stops 0, 2, 4 and
+       5. The 3:1 group selects and the chain merges (2,061 gates) and 449 other
+       buffers.
+   * - ``xcor_vis_acc``
+     - 2,000
+     - 2,632
+     - 245 flops. The two 33-bit adders of the saturating sums and the two 32-bit
+       negators of the magnitudes, as prefix adders (832). The 6:1 read select,
+       saturation, magnitude OR and SRAM address and enable selects (1,128 gates),
+       with 260 inverters and 140 buffers. The SRAM wrappers' 24 cells, six of them
+       read-valid flops, and one clock gate.
+   * - ``xcor_solver``, working gain rings
+     - none by part
+     - 6,815
+     - 2,049 flops, each ring bit with a two-gate select to turn, hold or load
+       (4,254 gates), and 477 buffers on the ring controls
+   * - ``xcor_solver``, result store
+     - none by part
+     - 4,049
+     - 1,024 ring flops with an inverter on almost every output (1,010), 32 load
+       flags, 32 read-data flops, the tail's load select and the 32-bit 32:1 read
+       mux for gain register reads (1,707 gates), 230 buffers
+   * - ``xcor_solver``, multiply-accumulate
+     - none by part
+     - 9,122
+     - four 18 x 18 Booth radix-4 multipliers with their reduction trees (1,612
+       each), the carry-save stages of both components with the bias correction and
+       327 pipeline flops (1,736), two 48-bit prefix adders (469 each)
+   * - ``xcor_solver``, phasor
+     - none by part
+     - 3,971
+     - 235 flops, the leading-sign normalisation, the step shifts and the quadrant
+       step (2,389 gates, with 569 inverters and buffers), four 21-bit prefix adders
+       (194 each)
+   * - ``xcor_solver``, shift and round
+     - none by part
+     - 936
+     - two 32-bit to 18-bit shifters with rounding and clamp (468 each)
+   * - ``xcor_solver``, the rest
+     - none by part
+     - 1,851
+     - weights, read sequencer and visibility index, settings sampled at solve start,
+       gain operand select, self and previous gain, operand register (356 flops in
+       all)
+   * - ``xcor_solver``
+     - 8,000
+     - 26,744
+     - 4,055 flops
+   * - ``xcor_regport``
+     - 1,500
+     - 1,237
+     - 334 flops (front end, synchronizers, register file, access and capture
+       registers), the readback mux (378) and 12 clock gates
+   * - top glue
+     - none given
+     - 105
+     - reset synchronizers and the reset register (5 flops), the join of the two dump
+       chains (81 gates)
+   * - SRAM input buffers
+     - 2,200
+     - none
+     - hold buffers, which hold repair adds after the clock tree (top clock tree 2
+       had 2,545 hold cells in all, not counted by SRAM input)
+   * - top's own logic
+     - 19,000
+     - 38,296
+     - 6,422 flops and 3,846 inverters on flop outputs
+
+The estimates counted storage in bits and logic in gates, but the flops used here
+have only an inverting output and no enable, so most flops of the top carry an
+output inverter and every flop that holds its value carries a two-gate select. This
+made the solver's three 1,024-bit rings about 10,900 cells, and with four
+multipliers of 1,612 cells each the solver came to 26,744 against 8,000, while the
+tile came in under its estimate because its edge is an OR tree of 743 cells.
+
+The top's count includes 1,251 cells that the flow removes before placement. They
+are the 1,076 set bus buffers of the stops and logic whose outputs reach nothing or
+only an assertion. That logic holds the 32 bus register bits of group 0 in stop 3,
+which no tile east of column 3 uses, the south chain's valid flops in stops 1, 3 and
+5 and the SRAM wrappers' read-valid flops, which only assertions read, and unused
+gates of the negators and of the phasor's adders.
+
+Tile placement 1 placed 18,033 logic cells. The top's own logic had 37,504 placed
+cells in top placement 2, before the clock tree and hold repair, and 46,655 in top
+route 2 (eco1), with ties, the clock tree, hold cells and ECO cells.
+
+Area to recover
+~~~~~~~~~~~~~~~
+
+Each module is synthesized for any value at its ports, so logic that a constant
+makes redundant is kept. The synthesized top has 191 gates with a constant output
+and 953 gates with a constant input, besides the tie cells that drive them. The ECO
+of top route 2 replaced 5 of the former by ties and gave 689 constant inputs ties of
+their own, and the rest stay in the routed top. These gates do no work that a
+smaller gate, a wire or a tie could not do, and they are area to recover after
+release. They come from these constants:
+
+- the ``negate`` input of the four Booth multipliers (595 gates with a constant input
+  and 52 with a constant output)
+- the bias correction and the zero low bits of the carry vectors in the
+  multiply-accumulate's own carry-save stages and adders (76 and 22, two of the 76
+  being stage-2 flops that always hold 0)
+- the constant addend of the two magnitude negators in ``xcor_vis_acc`` (136 and 104)
+- the ``negate`` input of the real shift and round, which is always 0 (44 and 13)
+- the zero chain inputs of stop 0, whose 81 merge gates pass the tile's dump
+  unchanged
+- the constant operand bits of the phasor's four adders (21)
+
+The tile has no such logic apart from the tie on its ``scan_out``.
 
 Sizing parameter
 ----------------
 
 BANKS, the number of accumulator banks per cell, is set once in ``xcor_pkg`` and is
 never overridden at an instance. It is 3. The values 2 and 4 were accepted if the
-first synthesis put the cell counts nearer to 23,000 per tile and 19,000 in the top's
-own logic. Everything in the table follows from it.
+first synthesis put the cell counts nearer to the estimates of 23,000 per tile and
+19,000 in the top's own logic. Everything in the table follows from it.
 
 BANKS stays 3. Yosys mapping at LVT SS, which counts fewer cells than the flow's
 synthesis, gives about 14,900 tile cells with BANKS = 4 against 13,900 with BANKS =
 3, and BANKS = 4 would give the top 36 dishes and 1,260 products per iteration. BANKS
-= 2 makes both levels smaller. The tile is under its planned figure and the top over
-its own, so no value of BANKS brings both near their figures, and 3 is the nearest
+= 2 makes both levels smaller. The tile is under its estimate and the top over its
+own, so no value of BANKS brings both near their estimates, and 3 is the nearest
 overall.
 
 .. list-table::
@@ -584,11 +714,11 @@ chain never mixes clocks.
    * - 0
      - ``clk``
      - the top's own ``clk`` flops
-     - 6,271 with chain 1 (Yosys generic count)
+     - 6,294 (top placement 2)
    * - 1
      - ``reg_clk``
      - the register port's front end
-     -
+     - 87 (top placement 2)
    * - 2
      - ``clk``
      - tiles 0 to 5 in series (each tile's ``scan_out`` to the next ``scan_in``)
@@ -725,11 +855,11 @@ The figures below use the planned tile of 93 x 62 um. The built tile of 89.1 x
 The tile rows are 6 x 93 + 5 x 6 = 588 um long and 2 x 62 + 14 = 138 um high. The
 east end gets the remaining 102 um of the 690 um length, of which the two SRAM
 columns take 2 x 16.72 = 33.4 um, and a column of three 42 um SRAMs is 126 um high.
-The top's own logic of about 24,000 cells in the first synthesis, with 6,271 flops at
-0.36 um\ :sup:`2` and the other 17,700 cells at 0.11 um\ :sup:`2`, is about 4,200 um\
-:sup:`2`. The spine (588 x 14 um) and the east end between the SRAM columns (about 68
-x 138 um) offer about 17,700 um\ :sup:`2`, so the top's rows are lightly filled and
-the solver's wiring has room.
+The top's own logic synthesizes to 38,296 cells of 5,009 um\ :sup:`2` with 6,422
+flops (see Planned size), and top route 2 (eco1) holds 6,499 um\ :sup:`2` of its
+cells. The spine (588 x 14 um) and the east end between the SRAM columns (about 68 x
+138 um) offer about 17,700 um\ :sup:`2`, so the top's rows are lightly filled and the
+solver's wiring has room.
 
 The spine carries 351 east-west wires (256 sample bits, the 12-bit control word, the
 compute reset and two 41-bit dump chains). The spine's own 14 um holds 218 M6 tracks,
@@ -818,9 +948,12 @@ every M9 strap under a pad is a feed point. With 1.6 um straps at 10 um, M7 at
 SLVT
 ~~~~
 
-At most 25% of the cells at each level may be SLVT, which at the planned counts is
-5,750 cells in the tile and 4,750 in the top's own logic. LVT is the base flavour, and
-SLVT is used only where repair needs it. A project script counts the placed cells.
+At most 25% of the cells at each level may be SLVT, which at the synthesized counts
+is 4,681 cells in the tile and 9,574 in the top's own logic (5,750 and 4,750 at the
+estimates). LVT is the base flavour and gives the flops and clock buffers. The tile's
+synthesis maps to LVT only, so SLVT enters the tile only where repair needs it. The
+top's synthesis may also map to SLVT. A project script counts the placed cells at
+both levels.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -886,12 +1019,13 @@ figures in the last column name the run or test that made them.
      - First figure
    * - placed cells, tile
      - 46,000
-     - 23,000
-     - 18,033 (tile placement run)
+     - 18,726 synthesized (estimate 23,000)
+     - 18,033 (tile placement 1)
    * - placed cells, top's own logic
      - 38,000
-     - 19,000
-     - about 24,000 before placement (Yosys generic count)
+     - 38,296 synthesized (estimate 19,000)
+     - 37,504 (top placement 2), 46,655 with the clock tree, hold and ECO cells (top
+       route 2, eco1)
    * - tile utilization
      - 56%
      - 55.8% at 89.1 x 59.4 um

@@ -8,23 +8,22 @@ rm -rf "$log"
 mkdir -p "$log"
 jobs="${SIGNOFF_JOBS:-8}"
 
-passed=0
-failed=0
-failures=()
-
+# a step's verdict goes to its own file, because the tile's checks run in a background shell
 step() {
     local name=$1
     shift
+    local start
+    start=$(date -u +%s)
     echo "== $name ($(date -u +%H:%M))"
     "$@" >"$log/$name.log" 2>&1
     local status=$?
+    local minutes=$(( ($(date -u +%s) - start + 30) / 60 ))
     if [ $status -eq 0 ]; then
-        passed=$((passed + 1))
-        echo "PASS $name"
+        echo "PASS $name (${minutes} min)"
+        echo "$name PASS $(date -u -d @"$start" +%H:%M) $minutes" >>"$log/steps.txt"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name (log: $log/$name.log)"
+        echo "FAIL $name (${minutes} min, log: $log/$name.log)"
+        echo "$name FAIL $(date -u -d @"$start" +%H:%M) $minutes" >>"$log/steps.txt"
         tail -n 20 "$log/$name.log"
     fi
     return $status
@@ -37,16 +36,24 @@ signoff_level() {
     [[ $verdict == "SIGNOFF PASS"* ]]
 }
 
-# tile: layout, views from the routed database, own checks, sign-off
+tile_checks() {
+    step tile_checks make tile-checks CHECK_ODB=build/tile/results/asap7/xcor_tile/base/3_place.odb
+    step tile_bitslice make tile-bitslice-check
+    step tile_scan make scan-tile
+    step tile_signoff signoff_level signoff/xcor_tile.toml -j 4 --record
+}
+
+# tile: layout and views from the routed database
 step tile_layout make tile-final
 step tile_views make tile-views TILE_VIEW_STAGE=6_final
-step tile_checks make tile-checks CHECK_ODB=build/tile/results/asap7/xcor_tile/base/3_place.odb
-step tile_bitslice make tile-bitslice-check
-step tile_scan make scan-tile
-step tile_signoff signoff_level signoff/xcor_tile.toml -j "$jobs" --record
 
-# top on the tile's routed views
+# the tile's own checks and sign-off run beside the top's layout, which needs only the tile's views
+tile_checks &
+tile_shell=$!
+
 step top_layout make top-eco
+wait $tile_shell
+
 step top_checks make top-checks
 step top_scan make scan-top
 step top_signoff signoff_level signoff/xcor_top.toml -j "$jobs" --record
@@ -56,6 +63,8 @@ step flat_timing make flat-timing
 step four_state make four-state
 step check_tests make check-tests
 
-echo "signoff: ${failures[*]:-no failures}"
+passed=$(grep -c ' PASS ' "$log/steps.txt")
+failed=$(grep -c ' FAIL ' "$log/steps.txt")
+echo "signoff: $(awk '$2 == "FAIL" {printf "%s ", $1}' "$log/steps.txt")"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

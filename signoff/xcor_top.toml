@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/results/asap7/xcor_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/xcor_top/eco1/6_final.odb"
-gds = "build/top/results/asap7/xcor_top/eco1/6_final.gds"
+odb = "build/top/results/asap7/xcor_top/eco2/6_final.odb"
+gds = "build/top/results/asap7/xcor_top/eco2/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -107,22 +107,15 @@ to = ["u_reg_reset_sync.sync_stage1"]
 modes = ["func"]
 reason = "asynchronous assertion and synchronous release of the reg_clk domain"
 
-[[coverage.exclude]]
-module = "xcor_solver"
-text = ["default: begin"]
-reason = "Reset sets phase to IDLE and every arm moves it only between the six named codes, so no input reaches the default of the phase case. The text also matches the default of the cursor case, which ALIGN and OUTPUT reach in every solve."
-
+# the default of the solver's phase case is unreachable, but its line reads exactly as the
+# default of the cursor case, which is reached, so it is not excluded and stays uncovered
 [[coverage.exclude]]
 module = "xcor_regport"
 text = ["default: begin"]
 reason = "Reset sets front_state and access_state to their idle codes and every arm moves them only between named codes, so no input reaches either default."
 
-[[coverage.exclude]]
-module = "xcor_cordic"
-text = ["else if (scaled_c < -GAIN_LIMIT) begin", "if (scaled_s > GAIN_LIMIT) begin", "else if (scaled_s < -GAIN_LIMIT) begin"]
-reason = "The quadrant step leaves the vector within 90 degrees of the x axis, so c never falls below -22,487 and s stays within 131,069 in magnitude, which rounds to at most 32,767. Every normalised input with a real part up to 3,000, and a sample of the rest, was run through the same steps to find these bounds. The texts also take out the arms that pass the value through, which every gain reaches."
-
-[[coverage.exclude]]
-module = "xcor_vis_acc"
-text = ["? total[31:0] : {total[32], {31{!total[32]}}}"]
-reason = "Saturation needs a long-term sum past 2^31, which takes at least 8,192 dumps of the largest window sum at N = 2,048, about 50 million clk cycles and far beyond the bench's 40 s. The accumulator's unit bench saturates both components. The text also takes out the unsaturated arm, which every dump reaches."
+# the cordic's clamps of scaled_s are not excluded either: an exhaustive sweep of its inputs kept
+# scaled_s within the limit, but that sweep is not part of the project, and two of the clamps share
+# their lines with the arms that pass the value through
+# saturation in xcor_vis_acc is reachable but takes about 50 million cycles, so it stays
+# uncovered here and the accumulator's unit bench saturates both components

@@ -26,7 +26,7 @@ scan-tile:
 	bash tests/scan/run.sh tile $(TILE_RESULTS)/6_final.odb
 
 scan-top: scan-tile
-	bash tests/scan/run.sh top $(TOP_ECO_RESULTS)/6_final.odb
+	bash tests/scan/run.sh top $(TOP_FINAL_RESULTS)/6_final.odb
 
 .PHONY: check-tests
 

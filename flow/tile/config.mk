@@ -53,8 +53,8 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW)/supplies.tcl
 
 # clock tree and repair
-# hold inside a block reads a few ps worse in the top's flat timing than alone, so the block keeps 10 ps
-# the tile's hold reads 4 to 6 ps worse in flat timing at the top
+# hold inside a block reads 4 to 6 ps worse in the top's flat timing than alone, so the tile repairs to
+# 20 ps
 export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl

@@ -25,8 +25,7 @@ export SYNTH_BLACKBOXES = xcor_tile
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
 
 # libraries
-# LVT is the base flavour and gives the flops and clock buffers; SLVT is loaded for repair only and is
-# kept out of synthesis by DONT_USE_CELLS in top.mk
+# LVT is the base flavour and gives the flops and clock buffers; SLVT is open to synthesis and repair
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -74,7 +73,11 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 # with obstruction awareness the builder put the trunk, its delay buffers and dummy loads on the north
 # edge at the clock entry, outside any row and out of the legalizer's reach (DPL-0036); the dummy loads
 # also took SLVT
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
+# at each level of the tree the builder lets a branch take at most 60% of the sinks, and with three
+# quarters of the registers in the east end it sent their leaves to branch points near the die's
+# middle, 290 um away and 130 ps late; with no such cap each branch takes its nearest sinks
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware \
+	-clustering_unbalance_ratio 1.0
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # GDS

@@ -192,72 +192,6 @@ foreach net [$block getNets] {
 }
 puts "eco.tcl: $split_leaves clock leaf nets split"
 
-# port registers of clk more than 35 ps ahead of their mean take a clock buffer of their own, so that
-# the port skew stays within 5% of the period
-proc port_registers {block} {
-  set registers [dict create]
-  foreach bterm [$block getBTerms] {
-    if {![string match in_* [$bterm getName]] && ![string match gain_* [$bterm getName]]} {
-      continue
-    }
-    set queue [list [list [$bterm getNet] 0]]
-    while {[llength $queue]} {
-      set queue [lassign $queue item]
-      lassign $item net depth
-      if {$net eq "NULL" || $depth > 8} {
-        continue
-      }
-      if {[$bterm getIoType] eq "INPUT"} {
-        set next [input_loads $net]
-      } else {
-        set next [driver_of $net]
-      }
-      foreach iterm $next {
-        set inst [$iterm getInst]
-        if {[$inst isBlock]} {
-          continue
-        }
-        if {[is_register $inst]} {
-          if {![string match ICG* [[$inst getMaster] getName]]} {
-            dict set registers [$inst getName] $inst
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
-            continue
-          }
-          if {([$bterm getIoType] eq "INPUT" && [$other isOutputSignal]) ||
-              ([$bterm getIoType] ne "INPUT" && [$other isInputSignal])} {
-            lappend queue [list $other_net [expr {$depth + 1}]]
-          }
-        }
-      }
-    }
-  }
-  dict values $registers
-}
-
-set registers [port_registers $block]
-set arrivals {}
-foreach inst $registers {
-  lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set delayed 0
-foreach inst $registers arrival $arrivals {
-  if {$arrival < $mean - 35.0} {
-    set pin [$inst findITerm CLK]
-    lassign [location_um $pin] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
-      -location [list $x $y] -buffer_name eco_skew_[incr delayed]
-    puts [format "eco.tcl: %s clocked %.1f ps ahead of the port registers' mean, delayed" [$inst getName] \
-      [expr {$mean - $arrival}]]
-  }
-}
-puts [format "eco.tcl: %d port registers of clk, mean arrival %.1f ps at SS" [llength $registers] $mean]
-
 # slew, then setup and hold with the HB delay cells, as after the tree; the routed parasitics stay in
 # use, since estimates from the global routes read setup 49 ps better than sign-off on the worst path
 repair_design -verbose
@@ -347,7 +281,7 @@ global_route -end_incremental
 # lose their wires too and the route runs again (the pins are read back from this session's log)
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set blocked_pins {}
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {$rerouted > 0} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1} message]} {
     break

@@ -14,7 +14,8 @@ proc ungated_clk {net} {
       return 0
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] ||
+        [string match port_clock_*_buffer [$inst getName]]} {
       return 0
     }
     set net [[$inst findITerm A] getNet]
@@ -79,21 +80,24 @@ proc join_tree {pin target taps} {
   return $best
 }
 
-# registers: the free ones and those behind each clock gate on clk
+# registers: the free ones and those behind each clock gate or port buffer on clk
 set free {}
-set gates {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    set input [[$inst findITerm CLK] getNet]
-    if {$input ne "NULL" && [ungated_clk $input]} {
-      lappend gates $inst
-    }
-  } elseif {[string match SDFH* $master] && [ungated_clk [[$inst findITerm CLK] getNet]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [ungated_clk [[$inst findITerm CLK] getNet]]} {
     lappend free [late_arrival $inst CLK]
   }
 }
 set register_arrival [mean $free]
+set gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match port_clock_*_buffer [$inst getName]]} {
+    set input [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    if {$input ne "NULL" && [ungated_clk $input]} {
+      lappend gates $inst
+    }
+  }
+}
 
 # the tree builder hangs the clock gates on the tiles' macro tree, which the tiles' own insertion
 # delay makes about 200 ps early, so every gate moves to the register tree at the arrival that puts
@@ -101,7 +105,8 @@ set register_arrival [mean $free]
 set taps [tree_taps]
 foreach gate $gates {
   set gated {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
+  set is_gate [string match ICG* [[$gate getMaster] getName]]
+  set queue [list [[$gate findITerm [expr {$is_gate ? "GCLK" : "Y"}]] getNet]]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
@@ -120,8 +125,9 @@ foreach gate $gates {
   if {![llength $gated]} {
     error "post_cts.tcl: [$gate getName] clocks no register"
   }
-  set gate_delay [expr {[mean $gated] - [late_arrival $gate CLK]}]
-  set pin [$gate findITerm CLK]
+  set input_pin [expr {$is_gate ? "CLK" : "A"}]
+  set gate_delay [expr {[mean $gated] - [late_arrival $gate $input_pin]}]
+  set pin [$gate findITerm $input_pin]
   set net [join_tree $pin [expr {$register_arrival - $gate_delay}] $taps]
   puts [format "post_cts.tcl: %s (%d registers, %.1f ps below it) clocked from %s" [$gate getName] \
     [llength $gated] $gate_delay [$net getName]]

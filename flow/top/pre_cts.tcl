@@ -20,3 +20,56 @@ if {[llength $::sram_clock_pins] != 6} {
 
 # the tree's wires are estimated on M5, not with the platform's clock default of 51 ohm/um
 set_wire_rc -clock -layer M5
+
+# the port registers of clk that no clock gate drives get a buffer of their own for each interface, so
+# that the builder gives each group one tree and post_cts.tcl hangs it where the group lands at the
+# registers' mean arrival
+proc port_registers {ports direction} {
+  set cells {}
+  foreach port [get_ports $ports] {
+    if {$direction eq "in"} {
+      set found [get_fanout -from $port -endpoints_only -flat -only_cells]
+    } else {
+      set found [get_fanin -to $port -startpoints_only -flat -only_cells]
+    }
+    foreach cell $found {
+      set inst [sta::sta_to_db_inst $cell]
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock ne "NULL" && [$clock getName] eq "clk"} {
+        lappend cells $inst
+      }
+    }
+  }
+  lsort -unique $cells
+}
+
+set port_groups [dict create \
+  ingest [concat [port_registers {in_valid in_data[*]} in] [port_registers in_ready out]] \
+  gains [port_registers {gain_valid gain_data[*]} out]]
+set clock_net [$block findNet clk]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+dict for {group registers} $port_groups {
+  if {![llength $registers]} {
+    error "pre_cts.tcl: no ungated port register in the $group group"
+  }
+  set net [odb::dbNet_create $block port_clock_$group]
+  set buffer [odb::dbInst_create $block $buffer_master port_clock_${group}_buffer]
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach inst $registers {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  puts "pre_cts.tcl: [llength $registers] $group port registers clocked from [$buffer getName]"
+}

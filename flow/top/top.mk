@@ -3,26 +3,17 @@ TOP_WORK := $(CURDIR)/build/top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/base
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on make's command line
-# DFFHQx4 has no scan twin, and SLVT is kept out of synthesis so that only repair picks it
+# DFFHQx4 has no scan twin; unlike the tile's, the top's synthesis may take SLVT, which the solver's
+# multipliers need, and top-checks holds the share under its cap
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) XCOR_TILE_VIEWS=$(TILE_VIEWS)
-TOP_SYNTH_FLOW = $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_SL"
 TOP_LAYOUT_FLOW = $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-# a stage reruns when the content of its inputs changes, not their dates: each stage depends on a stamp
-# that holds the checksums of its input files and of config.mk up to the next stage's section, and the
-# stamp is rewritten only when those change
 TOP_STAMPS := $(TOP_WORK)/stamps
-.PHONY: FORCE
-FORCE:
 
-define top_stamp
-$(TOP_STAMPS)/$(1).sha: $(2) FORCE
-	@mkdir -p $$(@D)
-	@{ sha1sum $(2); sed -n '1,/^# $(3)$$$$/p' $(TOP_CONFIG) | sha1sum; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
+# $(1) stage, $(2) input files, $(3) section after the stage's settings
+top_stamp = $(call stage_stamp,$(TOP_STAMPS)/$(1).sha,$(2),$(TOP_CONFIG),$(3))
 
 $(eval $(call top_stamp,synth,$(wildcard rtl/*.sv) flow/top/synth_blackbox.tcl flow/top/xcor_top.sdc,floorplan))
 $(eval $(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.v $(TILE_VIEWS)/xcor_tile.lef \
@@ -42,14 +33,13 @@ $(eval $(call top_stamp,final,$(TOP_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final
 top-synth: $(TOP_RESULTS)/1_synth.v
 
 $(TOP_RESULTS)/1_synth.v: $(TOP_STAMPS)/synth.sha
-	$(TOP_SYNTH_FLOW) do-yosys-canonicalize do-yosys
+	$(TOP_LAYOUT_FLOW) do-yosys-canonicalize do-yosys
 	cp -p $(TOP_RESULTS)/1_2_yosys.v $@
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
-	$(TOP_LAYOUT_FLOW) synth
-	$(TOP_LAYOUT_FLOW) do-floorplan
+	$(TOP_LAYOUT_FLOW) do-1_synth do-floorplan
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
@@ -76,11 +66,11 @@ top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha
 	$(TOP_LAYOUT_FLOW) do-finish do-gds
 
-# the last setup, hold and slew misses are mended on the routed database by flow/top/eco.tcl (variant
-# eco1, whose report and GDS come from the flow's final steps) and signed off from there; a second
-# round on its result (make top-eco2) repairs what the first round's routing left, since the first
-# round's new nets had no parasitics while it repaired
-TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco1
+# the last setup, hold and slew misses are mended on the routed database by flow/top/eco.tcl in two
+# rounds, whose reports and GDS come from the flow's final steps: eco1 on the routed base, and eco2 on
+# eco1 with the parasitics extracted from it, since eco1's new nets had none while it repaired; eco2 is
+# the signed-off database
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco2
 
 define top_eco_round
 $(eval $(call top_stamp,$(2),$(TOP_WORK)/results/asap7/xcor_top/$(1)/6_final.gds flow/top/eco.tcl,none))
@@ -95,7 +85,5 @@ endef
 $(eval $(call top_eco_round,base,eco1))
 $(eval $(call top_eco_round,eco1,eco2))
 
-.PHONY: top-eco top-eco2
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-
-top-eco2: $(TOP_WORK)/results/asap7/xcor_top/eco2/6_final.gds
+.PHONY: top-eco
+top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
