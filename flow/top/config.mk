@@ -73,11 +73,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 # with obstruction awareness the builder put the trunk, its delay buffers and dummy loads on the north
 # edge at the clock entry, outside any row and out of the legalizer's reach (DPL-0036); the dummy loads
 # also took SLVT
-# at each level of the tree the builder lets a branch take at most 60% of the sinks, and with three
-# quarters of the registers in the east end it sent their leaves to branch points near the die's
-# middle, 290 um away and 130 ps late; with no such cap each branch takes its nearest sinks
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware \
-	-clustering_unbalance_ratio 1.0
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # GDS

@@ -54,14 +54,14 @@ proc tree_taps {} {
 }
 
 # a clock pin joins the tap whose arrival, plus about 0.3 ps/um of M5 wire, comes nearest its target
-proc join_tree {pin target taps} {
+proc join_tree {pin target taps {radius 150.0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   foreach tap $taps {
     lassign $tap net x y arrival
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    if {$distance > 150.0} {
+    if {$distance > $radius} {
       continue
     }
     set cost [expr {abs($arrival + 0.3 * $distance - $target)}]
@@ -71,7 +71,7 @@ proc join_tree {pin target taps} {
     }
   }
   if {$best eq ""} {
-    error "post_cts.tcl: no tap of the clk tree within 150 um of [[$pin getInst] getName]"
+    error "post_cts.tcl: no tap of the clk tree within $radius um of [[$pin getInst] getName]"
   }
   if {[$pin getNet] ne "NULL"} {
     $pin disconnect
@@ -79,6 +79,70 @@ proc join_tree {pin target taps} {
   $pin connect $best
   return $best
 }
+
+# the builder hangs some leaves of the east end from branch points near the die's middle, where each
+# branch may take only 60% of its sinks; behind the long-wire repeaters that it then adds they came
+# 130 ps late, so every register leaf more than 100 um from its driver is hung again from a tap nearby
+proc location {inst} {
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  list $x $y
+}
+
+set register_leaves [dict create]
+set leaf_arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![ungated_clk [[$inst findITerm CLK] getNet]]} {
+    continue
+  }
+  set arrival [late_arrival $inst CLK]
+  lappend leaf_arrivals $arrival
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend register_leaves [[$driver getInst] getName] $arrival
+  }
+}
+set leaf_target [mean $leaf_arrivals]
+# taps inside the tree only, since a leaf hung on a net of registers, tiles or SRAMs would move their
+# arrival too
+set near_taps {}
+foreach tap [tree_taps] {
+  set inner 1
+  foreach iterm [[lindex $tap 0] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      if {[$inst isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
+        set inner 0
+      }
+    }
+  }
+  if {$inner} {
+    lappend near_taps $tap
+  }
+}
+set tap_use [dict create]
+dict for {leaf arrivals} $register_leaves {
+  set inst [$block findInst $leaf]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [location $inst] x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / [$block getDbUnitsPerMicron]}]
+  if {$distance <= 100.0} {
+    continue
+  }
+  set leaf_delay [expr {[mean $arrivals] - [late_arrival $inst A]}]
+  set net [join_tree [$inst findITerm A] [expr {$leaf_target - $leaf_delay}] $near_taps 60.0]
+  puts [format "post_cts.tcl: %s (%.0f um from its driver, %.1f ps off the mean) clocked from %s" $leaf \
+    $distance [expr {[mean $arrivals] - $leaf_target}] [$net getName]]
+  # a tap takes three such leaves at most, so that its own arrival stays near the estimate
+  dict incr tap_use [$net getName]
+  if {[dict get $tap_use [$net getName]] >= 3} {
+    set near_taps [lsearch -all -inline -not -index 0 $near_taps $net]
+  }
+}
+estimate_parasitics -placement
 
 # registers: the free ones and those behind each clock gate or port buffer on clk
 set free {}
