@@ -105,7 +105,7 @@ tile-checks:
 	done
 	CHECK_ODB=$(CHECK_ODB) FLOW_CONFIG=$(TILE_CONFIG) $(TILE_FLOORPLAN) $(OPENROAD) flow/check_floorplan.tcl
 	CHECK_ODB=$(CHECK_ODB) SLVT_LIMIT=25 $(OPENROAD) flow/vt_count.tcl
-include flow/tile/views.mk flow/top/top.mk flow/top/checks.mk flow/flat.mk
+include flow/tile/views.mk flow/top/top.mk flow/top/checks.mk flow/flat.mk flow/views.mk
 include tests/tests.mk
 
 .PHONY: tile-bitslice-check
