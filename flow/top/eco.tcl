@@ -281,7 +281,7 @@ global_route -end_incremental
 # lose their wires too and the route runs again (the pins are read back from this session's log)
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set blocked_pins {}
-for {set attempt 1} {$rerouted > 0} {incr attempt} {
+for {set attempt 1} {[llength $touched] > 0} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1} message]} {
     break
@@ -296,7 +296,7 @@ for {set attempt 1} {$rerouted > 0} {incr attempt} {
       lappend blocked_pins $pin
     }
   }
-  if {$attempt >= 4 || ![llength $pins]} {
+  if {$attempt >= 6 || ![llength $pins]} {
     error "eco.tcl: detailed routing failed: $message"
   }
   foreach pin $pins {
