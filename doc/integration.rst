@@ -283,24 +283,25 @@ arcs count from the clock pin and include the insertion delay.
      - FF
      - Run
    * - ``clk``, mean arrival at the registers
-     - 608.0 ps
-     - 401.1 ps
-     - top route 2 (eco1)
+     - 518.9 ps
+     - 346.2 ps
+     - clean sign-off run 1
    * - ``clk``, worst port register from that mean (limit 47.05 ps)
-     - 55.5 ps
-     - 52.5 ps
-     - top route 2 (eco1), ``gain_data[30]`` of 293 port registers
+     - 37.8 ps
+     - 30.1 ps
+     - clean sign-off run 1, 294 port registers
    * - ``reg_clk``, mean arrival at the registers
-     - 174.9 ps
-     - 100.1 ps
-     - top route 2 (eco1)
+     - 174.1 ps
+     - 99.6 ps
+     - clean sign-off run 1
    * - ``reg_clk``, worst port register from that mean (limit 250 ps)
-     - 8.6 ps
-     - 3.8 ps
-     - top route 2 (eco1), 81 port registers
+     - 8.7 ps
+     - 3.9 ps
+     - clean sign-off run 1, 81 port registers
 
-The clock-pin slew at TT is at most 37.3 ps against a limit of 60 ps (top route 2,
-eco1).
+The clock-pin slew at TT is at most 37.2 ps against a limit of 60 ps (clean sign-off
+run 1). The port registers of ``clk`` hang from trees of their own that the flow places
+at the mean arrival, as described in the specification (Clock tree of the top).
 
 Resets
 ~~~~~~

@@ -650,6 +650,44 @@ one synchronizer stage.
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``xcor_clock_gate``, with SE on
 ``scan_en``, so every gated clock runs during shift.
 
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers of ``clk``, so
+every register on a port path must land near that mean (within 5% of the period, 47
+ps, at every corner). The tree of the top has one latency target, the mean arrival of
+the registers that no clock gate drives, and the following parts are hung from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers
+     - Placed in the tree
+   * - register tree
+     - every free register
+     - built by the tree builder from the root beside the clock port
+   * - gains port group
+     - 33 behind ``gain_valid`` and ``gain_data``
+     - a tree of its own under one buffer, hung from the tap that puts the group at
+       the target
+   * - ingest port group
+     - 3 behind ``in_valid`` and ``in_ready``
+     - the same
+   * - accepted set
+     - 256 behind ``u_ingest/u_set_gate``
+     - the clock gate, hung from the tap that puts its registers at the target
+   * - other clock gates and the SRAMs
+     - their own
+     - the same, the SRAMs 40 ps ahead of the target for their read path
+   * - tiles
+     - inside the tiles
+     - the macro tree, balanced by the builder against the tiles' insertion delay
+
+A register leaf that the builder hangs more than 100 um from its driver is hung again
+from a tap of the tree within 60 um, because the builder reaches such leaves through
+long-wire repeaters. The figures are recorded in ``runs/`` (top clock tree 3).
+
 Resets
 ------
 

@@ -19,9 +19,14 @@ top clock tree 2   global rt.   -0.9 ps   -0.9 ps   +10.0 ps  0         --     -
 top route 1        GDS          -49.5 ps  -149 ps   -24.1 ps  0         0      5,866       top-route-1.rst
 top route 2 base   GDS          -8.6 ps   -40 ps    -10.6 ps  0         0      --          top-route-2.rst
 top route 2 eco1   GDS, ECO     -36.9 ps  -296 ps   -4.9 ps   0         0      6,499       top-route-2.rst
+top clock tree 3   global rt.   +6.0 ps   0 ps      +10.1 ps  0         --     --          top-cts-3.rst
+top route 3 base   GDS          +16.9 ps  0 ps      -1.0 ps   0         --     --          signoff-clean-1.rst
+top route 3 eco2   GDS, ECO     +24.3 ps  0 ps      -4.9 ps   0         0      6,402       signoff-clean-1.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.
 
-The tile's hold before the tree is not a result. The top's figures rest on the tile's
+Top route 3 is the top of clean sign-off run 1 (``make signoff`` on a clean clone of
+88bb4f6); its base figures are the flow's own final report, and its eco2 has 145 open
+nets (see the record). The tile's hold before the tree is not a result. The top's figures rest on the tile's
 placed abstract and the SRAMs' typical-only model, so they are estimates.

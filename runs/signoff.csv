@@ -13,15 +13,16 @@ xcor_tile,synth_cells,18726
 xcor_tile,timed_endpoints,11592
 xcor_tile,wire_length_um,90029.2
 xcor_top,bench_iteration_cycles,1059
-xcor_top,cell_area_um2,6498.85
+xcor_top,cell_area_um2,6401.83
 xcor_top,core_area_um2,97967.3
 xcor_top,die_area_um2,98332.9
 xcor_top,excepted_endpoints,324
 xcor_top,exceptions,8
-xcor_top,hold_slack_ns,-0.004852
+xcor_top,hold_slack_ns,-0.004874
 xcor_top,max_delays_ns,5.941
 xcor_top,period_ns,0.941
-xcor_top,setup_slack_ns,-0.036929
+xcor_top,power_mw,233.567
+xcor_top,setup_slack_ns,0.024315
 xcor_top,synth_cells,38296
 xcor_top,timed_endpoints,28354
-xcor_top,wire_length_um,385863
+xcor_top,wire_length_um,382910
