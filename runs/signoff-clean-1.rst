@@ -67,3 +67,41 @@ the paths that the unrouted hold buffers were meant to mend.
 
 The lock check read n/a in the clone, which had no copy of the locked files beside it;
 in the working checkout ``signoff lock`` passes.
+
+Continuation: eco2 again with the fixed script
+----------------------------------------------
+
+The second ECO round was run again at 11:43, by hand, in the same build folder: the
+flow's ``run`` step with ``flow/top/eco.tcl`` of 284747f on clean run 1's eco1 (eight
+threads), then ``do-6_report do-gds``. It made the same 69 edits, routed them, stopped
+once on DRT-1231 (``u_ingest/bus_set[192]`` D) and routed clean on its second attempt.
+The checkout was then brought to b320674 with an empty ``signoff/pending``, and
+``signoff run signoff/xcor_top.toml -j 12`` ran from 12:30 to 12:51.
+
+=====================  ==========================================
+figure                 continued eco2
+=====================  ==========================================
+setup, SS              +8.0 ps (``u_regport/access_addr[8]`` to SRAM 0 ``ce_in``, estimate)
+hold, FF               +16.9 ps
+port skew, SS/TT/FF    38.6 / 33.7 / 29.8 ps (limit 47.05 ps, 294 port registers)
+clock slew, TT         37.2 ps
+IR drop                1.98% (13.8 mV)
+power, TT              233.6 mW (estimate)
+open nets              0
+=====================  ==========================================
+
+Verdict: SIGNOFF FAIL, 28 passed, and only ``record`` failed, because hold moved from
+the recorded -4.9 ps to +16.9 ps, more than 2%::
+
+    hold_slack_ns fail 0.016918, recorded as -0.004874 (within 0.0188)
+
+Routing, LVS, parasitics, slack, clocks, power, IR, DRC and the rest passed; lock read
+n/a in the clone. A run with ``--record`` was started at 12:52 and had not ended when
+this was written. Flat timing (``make flat-timing``) met timing at SS (setup +8.2 ps,
+hold +22.5 ps) and at FF (setup +160.1 ps, hold +10.1 ps), and failed on 2 nets of the
+top that are not fully annotated. The setup slack of the solver's MAC is no longer the
+worst path; the 15 ps target of the MAC was met in clean run 1 (+24.3 ps) and was not
+read separately here.
+
+This pass is not one clean ``make signoff``: the second ECO round was redone by hand
+after the run, so release 1.0 was not made.

@@ -19,32 +19,33 @@ and registers in [doc/interface.rst](doc/interface.rst), its hand-off in
 [doc/integration.rst](doc/integration.rst), and the plan's review in
 [doc/design_review.rst](doc/design_review.rst).
 
-**The design is not signed off.** The tile passes `signoff`. The top's last complete
-run, clean sign-off run 1 (`make signoff` on a clean clone of commit 88bb4f6, recorded in
-[runs/signoff-clean-1.rst](runs/signoff-clean-1.rst)), gave SIGNOFF FAIL: its second ECO
-round left 145 nets unrouted, so routing, LVS and parasitics failed, and hold missed by
-4.9 ps at FF on paths whose new hold buffers were among them. The ECO script is fixed
-(284747f) and the fix is not yet signed off. Every open item is listed in
-`signoff/pending` with its figure. No release has been made.
+**The design is not signed off.** The tile passes `signoff`. Clean sign-off run 1
+(`make signoff` on a clean clone of commit 88bb4f6, recorded in
+[runs/signoff-clean-1.rst](runs/signoff-clean-1.rst)) failed at the top because its
+second ECO round left 145 nets unrouted. The round was run again by hand with the fixed
+script (284747f). On that database the top passed 28 checks, and only `record` failed,
+because hold moved by more than 2% from the recorded figure. Flat timing met at SS and FF
+but left 2 nets not fully annotated. Both items are in `signoff/pending`. No release has
+been made, because no single clean `make signoff` has passed.
 
 ## Targets and results
 
 Figures name the run that gave them. "clean run 1" is `make signoff` on a clean clone of
-88bb4f6 (eco2 of the top, with its 145 open nets).
+88bb4f6, and "continued" is its top with the second ECO round redone by hand (284747f).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | clean run 1 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: routing, LVS and parasitics (145 open nets), slack (hold); power, IR and clocks met their bars | clean run 1 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, `record` failed (hold moved from the recorded figure) | continued |
 | compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +100.7 ps, routed and extracted | clean run 1 |
 | hold, tile | met at FF with 8 ps uncertainty | +14.4 ps | clean run 1 |
-| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +24.3 ps (estimate: typical-only SRAM view) | clean run 1 |
-| hold, top | met at FF | -4.9 ps on 2 endpoints from `in_valid` | clean run 1 |
-| flat timing across the hierarchy | met at SS and FF, every net annotated | hold -3.2 ps at FF, 147 nets not fully annotated (the open nets) | clean run 1, `make flat-timing` |
-| port skew, top | within 5% of the period (47 ps) at every corner | 37.8 ps at SS, 33.1 ps at TT, 30.1 ps at FF, 294 port registers | clean run 1 |
+| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +8.0 ps, on a register-port path into SRAM 0 (estimate); +24.3 ps in clean run 1 | continued, clean run 1 |
+| hold, top | met at FF | +16.9 ps | continued |
+| flat timing across the hierarchy | met at SS and FF, every net annotated | setup +8.2 ps at SS, hold +10.1 ps at FF; 2 nets not fully annotated | continued, `make flat-timing` |
+| port skew, top | within 5% of the period (47 ps) at every corner | 38.6 ps at SS, 33.7 ps at TT, 29.8 ps at FF, 294 port registers | continued |
 | register clock | 200 MHz, asynchronous | met; crossings listed and proved by structure | clean run 1 |
 | solver iteration | at most 2,000 cycles | 1,059 cycles | top bench, test=workload, clean run 1 |
-| static IR drop | tile 1%, top 2% of the supply | tile 0.52%; top 1.98% (13.8 mV) after the ECO | clean run 1 |
+| static IR drop | tile 1%, top 2% of the supply | tile 0.52%; top 1.98% (13.8 mV) after the ECO | clean run 1, continued |
 | power | | 233.6 mW at TT on the workload (estimate, typical-only SRAMs) | clean run 1 |
 | SLVT share | at most 25% at each level | tile 0.1%; top 16.0% of 45,589 cells | tile route 2, clean run 1 (`make top-checks`) |
 | die area | tile 5,300 um2, top 98,400 um2 | tile 5,292.5 um2 (89.1 x 59.4 um); top 98,332.9 um2 (676.944 x 145.260 um) | clean run 1 |
