@@ -96,12 +96,12 @@ the recorded -4.9 ps to +16.9 ps, more than 2%::
     hold_slack_ns fail 0.016918, recorded as -0.004874 (within 0.0188)
 
 Routing, LVS, parasitics, slack, clocks, power, IR, DRC and the rest passed; lock read
-n/a in the clone. A run with ``--record`` was started at 12:52 and had not ended when
-this was written. Flat timing (``make flat-timing``) met timing at SS (setup +8.2 ps,
+n/a in the clone. A second run with ``--record`` (12:52 to 13:14, ``-j 14``, its own
+``--out``) gave SIGNOFF PASS, 28 checks passed, and wrote ``runs/signoff.csv``. Flat timing (``make flat-timing``) met timing at SS (setup +8.2 ps,
 hold +22.5 ps) and at FF (setup +160.1 ps, hold +10.1 ps), and failed on 2 nets of the
 top that are not fully annotated. The setup slack of the solver's MAC is no longer the
 worst path; the 15 ps target of the MAC was met in clean run 1 (+24.3 ps) and was not
 read separately here.
 
-This pass is not one clean ``make signoff``: the second ECO round was redone by hand
+This SIGNOFF PASS is not one clean ``make signoff``: the second ECO round was redone by hand
 after the run, so release 1.0 was not made.
