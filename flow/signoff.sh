@@ -63,6 +63,9 @@ step flat_timing make flat-timing
 step four_state make four-state
 step check_tests make check-tests
 
+# the hand-off views of both levels from the signed-off databases, each read back by its consumer
+step views make views
+
 passed=$(grep -c ' PASS ' "$log/steps.txt")
 failed=$(grep -c ' FAIL ' "$log/steps.txt")
 echo "signoff: $(awk '$2 == "FAIL" {printf "%s ", $1}' "$log/steps.txt")"

@@ -154,6 +154,7 @@ proc is_register {inst} {
 }
 
 set split_leaves 0
+set removed_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -188,9 +189,18 @@ foreach net [$block getNets] {
     set split [$split findITerm A]
     $split disconnect
     $split connect [[[$driver getInst] findITerm A] getNet]
+
+    # a leaf buffer whose loads were all far is left driving nothing, and its net has no wire that
+    # extraction could annotate, so it goes
+    if {![llength [input_loads $net]] && ![llength [$net getBTerms]]} {
+      puts "eco.tcl: [[$driver getInst] getName] drives nothing after the split and is removed"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr removed_leaves
+    }
   }
 }
-puts "eco.tcl: $split_leaves clock leaf nets split"
+puts "eco.tcl: $split_leaves clock leaf nets split, $removed_leaves leaf buffers left without a load removed"
 
 # slew, then setup and hold with the HB delay cells, as after the tree; the routed parasitics stay in
 # use, since estimates from the global routes read setup 49 ps better than sign-off on the worst path
