@@ -9,9 +9,8 @@ every three ``clk`` cycles, sends 32 gains after each solve and has a register p
 on its own clock, as specified in the Mariazell-XCOR specification and in the
 interface document.
 
-Measured figures below name the run that made them. They come from the latest
-recorded runs (top route 2 and tile route 2) and will change with the final run of
-the top. Figures marked as estimates rest on the SRAMs' typical-only timing model or
+Measured figures below name the run that made them. Most come from clean sign-off
+run 2, the ``make signoff`` of release 1.0. Figures marked as estimates rest on the SRAMs' typical-only timing model or
 on the 3 mW counted for each SRAM.
 
 Outline and placement
@@ -82,7 +81,7 @@ Pins
 ----
 
 Every signal pin is a 0.24 x 0.024 um shape on the die edge. The coordinates are
-those of the routed top (top route 2, eco1), and the abstract view holds them.
+those of the routed top (clean sign-off run 2), and the abstract view holds them.
 
 .. list-table:: Pins by edge (y or x of the pin centre, um)
    :header-rows: 1
@@ -196,8 +195,8 @@ bumps (package, bumps and the chip's own grid above M9) is outside the block's b
      - 0.63 V at SS 100 C, 0.77 V at FF 0 C
      - kit corners
    * - power on the workload at TT (estimate)
-     - 233.3 mW
-     - top route 2, routed base before the ECO
+     - 233.6 mW
+     - clean sign-off run 2
    * - of which each tile
      - 13.88 mW
      - tile route 2
@@ -226,18 +225,19 @@ activity and 3 mW for each SRAM, so every IR figure is an estimate.
      - Run
    * - top, VDD
      - 2%
-     - 1.90% (13.3 mV)
-     - top route 2, routed base before the ECO
+     - 1.40% (9.8 mV)
+     - clean sign-off run 2
    * - top, VSS
      - 2%
-     - 1.50% (10.5 mV)
-     - top route 2, routed base before the ECO
+     - 1.98% (13.9 mV)
+     - clean sign-off run 2
    * - tile, VDD
      - 1%
      - 0.52% (3.6 mV)
      - tile route 2
 
-The ECO database of top route 2 gave no IR result (see Open items).
+The worst VSS drop lies at the east end, 0.02 points under the top's share, so the
+chip's feed of the east bumps must not be weaker than the bump array assumed here.
 
 Clocks and resets
 -----------------
@@ -283,24 +283,24 @@ arcs count from the clock pin and include the insertion delay.
      - FF
      - Run
    * - ``clk``, mean arrival at the registers
-     - 518.9 ps
-     - 346.2 ps
-     - clean sign-off run 1
+     - 520.0 ps
+     - 347.1 ps
+     - clean sign-off run 2
    * - ``clk``, worst port register from that mean (limit 47.05 ps)
-     - 37.8 ps
-     - 30.1 ps
-     - clean sign-off run 1, 294 port registers
+     - 44.1 ps
+     - 35.5 ps
+     - clean sign-off run 2, 294 port registers
    * - ``reg_clk``, mean arrival at the registers
-     - 174.1 ps
-     - 99.6 ps
-     - clean sign-off run 1
+     - 173.8 ps
+     - 99.5 ps
+     - clean sign-off run 2
    * - ``reg_clk``, worst port register from that mean (limit 250 ps)
-     - 8.7 ps
-     - 3.9 ps
-     - clean sign-off run 1, 81 port registers
+     - 8.4 ps
+     - 3.5 ps
+     - clean sign-off run 2, 81 port registers
 
-The clock-pin slew at TT is at most 37.2 ps against a limit of 60 ps (clean sign-off
-run 1). The port registers of ``clk`` hang from trees of their own that the flow places
+The clock-pin slew at TT is at most 37.4 ps against a limit of 60 ps (clean sign-off
+run 2). The port registers of ``clk`` hang from trees of their own that the flow places
 at the mean arrival, as described in the specification (Clock tree of the top).
 
 Resets
@@ -402,10 +402,11 @@ solve in consecutive cycles, because the output has no ready. The register maste
 holds its request, write, address and data until ``reg_ack`` is high and must wait
 for the acknowledge, whose latency is not fixed (interface document, Register port).
 
-No port path missed its budget in top route 2 (eco1), whose misses are inside the
-block (see Open items). Its least margins at the ports were +20.5 ps of setup at SS
-(``in_data[246]``), +11.0 ps of hold at FF (``in_data[145]``) and +248.1 ps of
-output setup at SS (``in_ready``).
+No port path missed its budget in clean sign-off run 2. The least margins at the
+ports were +2.4 ps of setup at SS (``in_valid`` to the ingest's clock-gate enable),
++5.7 ps of hold at SS and +10.9 ps at FF (``in_data[159]``), and +178.2 ps of output
+setup at SS (``in_ready``). These are also the block's worst setup and hold paths, so
+the ingest must hold its budget exactly.
 
 Scan
 ----
@@ -453,7 +454,7 @@ clocks at 10 ns (100 MHz) with ``scan_en`` high.
      - 17,118
      - true
 
-The flop counts are those of top route 2 (eco1), where the scan shift simulation
+The flop counts are those of clean sign-off run 2, where the scan shift simulation
 passed through all four chains, and each tile holds 2,853 flops. The scan flop
 (``SDFHx1_ASAP7_75t_L``) has only an inverting output, which feeds the next stage's
 scan input, so a chain of odd length returns its data inverted. One load of chain 2
@@ -553,39 +554,43 @@ read-back sessions of ``make views`` on the final database.
 Open items and estimates
 ------------------------
 
-The top is not signed off. Its latest sign-off run, on top route 2 (eco1), passed 24
-checks and failed five, which stand in the pending list of the sign-off configuration
-with their figures.
+Both levels are signed off. Clean sign-off run 2 gave SIGNOFF PASS at ``xcor_tile``
+(27 checks) and ``xcor_top`` (29 checks), ``signoff run --release`` passed on both,
+and flat timing across the hierarchy annotated every net and met timing at SS and FF
+(setup +4.2 ps and hold +8.6 ps at SS, hold +10.1 ps at FF).
 
-.. list-table:: Open items in top route 2 (eco1)
+The top's margins are small, and an integrator should know them.
+
+.. list-table:: Least margins of the top in clean sign-off run 2
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 30 40
 
-   * - Check
-     - Result
-   * - slack
-     - setup -36.9 ps at SS on 23 endpoints, 20 in the solver's multiply-accumulate
-       and 3 in the ingest's set counter, and hold -4.9 ps at FF on one clock-gate
-       enable in the accumulator. These paths pass through no SRAM, but the top's
-       timing rests on the typical-only SRAM model and is an estimate. Flat timing
-       across the hierarchy found the same two misses, and +24.6 ps of hold into
-       the tiles, +11.8 ps out of them and +8.4 ps inside a tile at FF.
-   * - clocks
-     - port-register skew 55.5 ps at SS on ``gain_data[30]`` against 47.05 ps
-   * - parasitics
-     - four nets of the ECO's scan output buffers partly extracted, from bus brackets
-       in their names
-   * - power, ir
-     - no result on the ECO database for the same cause. The routed base before the
-       ECO gave the figures under Power.
+   * - Figure
+     - Margin
+     - Where
+   * - setup at SS
+     - +2.4 ps
+     - ``in_valid`` to the ingest's clock-gate enable
+   * - hold at SS
+     - +5.7 ps
+     - ``in_data[159]`` into the ingest
+   * - port-register skew at SS
+     - 2.9 ps under 47.05 ps
+     - ``u_ingest/bus_valid``
+   * - slew at SS
+     - 0.5 ps under 320 ps
+     - a spine stop's output in column 5
+   * - static IR drop on VSS
+     - 0.02 points under 2%
+     - the clock tree at the east end
 
-The second ECO round is the top's final database and the source of the views, and
-its sign-off figures replace those above. The top's own logic has 38,296 synthesized
-cells against a ceiling of 38,000, which does not change the outline.
+The top's own logic has 38,296 synthesized cells against a ceiling of 38,000, which
+does not change the outline.
 
 Every figure on a path through an SRAM rests on the SRAM's typical-only model with
 10% derating, and every power and IR figure on the 3 mW counted for each SRAM, so
 both are estimates. The SRAM model has no layout, and the GDS holds it as an empty
 cell, so chip DRC and LVS treat the six SRAMs of each copy as black boxes. DRC of the
-block judges every rule but those that stock ASAP7 blocks also break, whose 419,226
-markers in top route 2 (eco1) are not judged.
+block judges every rule but those that stock ASAP7 blocks also break, whose 418,513
+markers in clean sign-off run 2 are not judged, and the deck ran on 204 of the die's
+1,020 windows.

@@ -22,6 +22,9 @@ top route 2 eco1   GDS, ECO     -36.9 ps  -296 ps   -4.9 ps   0         0      6
 top clock tree 3   global rt.   +6.0 ps   0 ps      +10.1 ps  0         --     --          top-cts-3.rst
 top route 3 base   GDS          +16.9 ps  0 ps      -1.0 ps   0         --     --          signoff-clean-1.rst
 top route 3 eco2   GDS, ECO     +24.3 ps  0 ps      -4.9 ps   0         0      6,402       signoff-clean-1.rst
+top route 4 base   GDS          +22.6 ps  0 ps      +0.3 ps   0         --     --          signoff-clean-2.rst
+top route 4 eco1   GDS, ECO     -46.5 ps  -187 ps   -4.4 ps   0         --     --          signoff-clean-2.rst
+top route 4 eco2   GDS, ECO     +2.4 ps   0 ps      +5.7 ps   0         0      6,408       signoff-clean-2.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.
@@ -30,3 +33,7 @@ Top route 3 is the top of clean sign-off run 1 (``make signoff`` on a clean clon
 88bb4f6); its base figures are the flow's own final report, and its eco2 has 145 open
 nets (see the record). The tile's hold before the tree is not a result. The top's figures rest on the tile's
 placed abstract and the SRAMs' typical-only model, so they are estimates.
+
+Top route 4 is the top of clean sign-off run 2 (``make signoff`` on a clean clone of
+7fe4298, release 1.0); its base and eco1 figures are the flow's own final reports, and
+its eco2 figures are from ``signoff``, whose worst hold is at SS.

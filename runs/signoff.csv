@@ -13,16 +13,16 @@ xcor_tile,synth_cells,18726
 xcor_tile,timed_endpoints,11592
 xcor_tile,wire_length_um,90029.2
 xcor_top,bench_iteration_cycles,1059
-xcor_top,cell_area_um2,6401.83
+xcor_top,cell_area_um2,6407.5
 xcor_top,core_area_um2,97967.3
 xcor_top,die_area_um2,98332.9
 xcor_top,excepted_endpoints,324
 xcor_top,exceptions,8
-xcor_top,hold_slack_ns,0.016918
+xcor_top,hold_slack_ns,0.005679
 xcor_top,max_delays_ns,5.941
 xcor_top,period_ns,0.941
-xcor_top,power_mw,233.586
-xcor_top,setup_slack_ns,0.007966
+xcor_top,power_mw,233.568
+xcor_top,setup_slack_ns,0.002421
 xcor_top,synth_cells,38296
 xcor_top,timed_endpoints,28354
-xcor_top,wire_length_um,384390
+xcor_top,wire_length_um,385290

@@ -12,51 +12,47 @@ copies of the top, one per polarization.
 The routed top, 676.944 x 145.260 um: two rows of six tiles, the spine between them with
 its six stops, the ingest at the west end, and at the east end the two SRAM columns with
 the visibility accumulator, the solver and its multiply-accumulate, and the register
-port. Made by `flow/floorplan_picture.py` from the DEF of top route 2 (eco1).
+port. Made by `flow/floorplan_picture.py` from the DEF of clean run 2 (eco2).
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports
 and registers in [doc/interface.rst](doc/interface.rst), its hand-off in
 [doc/integration.rst](doc/integration.rst), and the plan's review in
 [doc/design_review.rst](doc/design_review.rst).
 
-**The design is not signed off.** The tile passes `signoff`. Clean sign-off run 1
-(`make signoff` on a clean clone of commit 88bb4f6, recorded in
-[runs/signoff-clean-1.rst](runs/signoff-clean-1.rst)) failed at the top because its
-second ECO round left 145 nets unrouted. The round was run again by hand with the fixed
-script (284747f). On that database `signoff run signoff/xcor_top.toml --record` gave
-SIGNOFF PASS with 28 checks. Flat timing met at SS and FF but left 2 nets not fully
-annotated, which `signoff/pending` lists. No release has
-been made, because no single clean `make signoff` has passed.
+Clean sign-off run 2 (`make signoff` on a clean clone of commit 7fe4298, recorded in
+[runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)) gave SIGNOFF PASS at `xcor_tile`
+and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit,
+tagged v1.0.
 
 ## Targets and results
 
-Figures name the run that gave them. "clean run 1" is `make signoff` on a clean clone of
-88bb4f6, and "continued" is its top with the second ECO round redone by hand (284747f).
+Figures name the run that gave them. "clean run 2" is `make signoff` on a clean clone of
+commit 7fe4298 (release 1.0), recorded in runs/signoff-clean-2.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | clean run 1 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the continued database (not one clean `make signoff`) | continued |
-| compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +100.7 ps, routed and extracted | clean run 1 |
-| hold, tile | met at FF with 8 ps uncertainty | +14.4 ps | clean run 1 |
-| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +8.0 ps, on a register-port path into SRAM 0 (estimate); +24.3 ps in clean run 1 | continued, clean run 1 |
-| hold, top | met at FF | +16.9 ps | continued |
-| flat timing across the hierarchy | met at SS and FF, every net annotated | setup +8.2 ps at SS, hold +10.1 ps at FF; 2 nets not fully annotated | continued, `make flat-timing` |
-| port skew, top | within 5% of the period (47 ps) at every corner | 38.6 ps at SS, 33.7 ps at TT, 29.8 ps at FF, 294 port registers | continued |
-| register clock | 200 MHz, asynchronous | met; crossings listed and proved by structure | clean run 1 |
-| solver iteration | at most 2,000 cycles | 1,059 cycles | top bench, test=workload, clean run 1 |
-| static IR drop | tile 1%, top 2% of the supply | tile 0.52%; top 1.98% (13.8 mV) after the ECO | clean run 1, continued |
-| power | | 233.6 mW at TT on the workload (estimate, typical-only SRAMs) | clean run 1 |
-| SLVT share | at most 25% at each level | tile 0.1%; top 16.0% of 45,589 cells | tile route 2, clean run 1 (`make top-checks`) |
-| die area | tile 5,300 um2, top 98,400 um2 | tile 5,292.5 um2 (89.1 x 59.4 um); top 98,332.9 um2 (676.944 x 145.260 um) | clean run 1 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | clean run 2 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | clean run 2 |
+| compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +100.7 ps, routed and extracted | clean run 2 |
+| hold, tile | met at FF with 8 ps uncertainty | +14.4 ps | clean run 2 |
+| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +2.4 ps, on the ingest's clock-gate enable; the MAC's own slack was not read in this run (+24.3 ps as the top's worst in clean run 1) | clean run 2 |
+| hold, top | met at FF | +10.9 ps at FF, +5.7 ps at SS | clean run 2 |
+| flat timing across the hierarchy | met at SS and FF, every net annotated | 312,147 of 312,147 nets annotated; setup +4.2 ps at SS, hold +10.1 ps at FF | clean run 2 (`make flat-timing`) |
+| port skew, top | within 5% of the period (47 ps) at every corner | 44.1 ps at SS, 39.7 ps at TT, 35.5 ps at FF, 294 port registers | clean run 2 |
+| register clock | 200 MHz, asynchronous | met; crossings listed and proved by structure | clean run 2 |
+| solver iteration | at most 2,000 cycles | 1,059 cycles | top bench, test=workload, clean run 2 |
+| static IR drop | tile 1%, top 2% of the supply | tile 0.52%; top 1.98% on VSS (13.9 mV), 1.40% on VDD | clean run 2 |
+| power | | 233.6 mW at TT on the workload (estimate, typical-only SRAMs) | clean run 2 |
+| SLVT share | at most 25% at each level | tile 0.1%; top 16.0% of 45,651 cells | tile route 2, clean run 2 (`make top-checks`) |
+| die area | tile 5,300 um2, top 98,400 um2 | tile 5,292.5 um2 (89.1 x 59.4 um); top 98,332.9 um2 (676.944 x 145.260 um) | clean run 2 |
 | tile floorplan | 56% utilization, about 3:2, ports on the south edge | 55.5% placed, 1.50, ports on M5 on the south edge | tile placement 1 |
-| reserved M6 band | a third of the M6 tracks over each tile free for the top | abstract free of M6 below 19.8 um of 59.4; no top supply shape on M6 over a tile | clean run 1 (`make top-checks`) |
-| bit slices | every scripted register within 1 um of its site in the routed tile | 2,176 registers, worst 0.000 um | clean run 1 |
-| top floorplan | two rows of six tiles, plain channels at most 12 um, SRAMs and solver east, ingest west, gains and registers east | channels 6.04 um between tiles and to the SRAMs; all pin sides as planned | clean run 1 (`make top-checks`) |
-| scan | full scan at both levels | tile: one chain of 2,853 flops; top: chains of 6,294 and 87 own flops and two of 17,118 through the tiles, all shifted on the routed netlists | clean run 1 |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 98.9% and 98.4% with one written exclusion | clean run 1 |
-| cells, tile | estimate 23,000; plan 18,726, the synthesized count (ceiling 46,000) | 18,726 synthesized, 22,204 placed with the tree and repair cells | clean run 1 |
-| cells, top's own logic | estimate 19,000; plan 38,296, the synthesized count (ceiling 38,000; the bar is 1.5 times it) | 38,296 synthesized, 45,589 placed with ties, the tree, hold and ECO cells | clean run 1 |
+| reserved M6 band | a third of the M6 tracks over each tile free for the top | abstract free of M6 below 19.8 um of 59.4; no top supply shape on M6 over a tile | clean run 2 (`make top-checks`) |
+| bit slices | every scripted register within 1 um of its site in the routed tile | 2,176 registers, worst 0.000 um | clean run 2 |
+| top floorplan | two rows of six tiles, plain channels at most 12 um, SRAMs and solver east, ingest west, gains and registers east | channels 6.04 um between tiles and to the SRAMs; all pin sides as planned | clean run 2 (`make top-checks`) |
+| scan | full scan at both levels | tile: one chain of 2,853 flops; top: chains of 6,294 and 87 own flops and two of 17,118 through the tiles, all shifted on the routed netlists | clean run 2 |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 98.9% and 98.4% with one written exclusion | clean run 2 |
+| cells, tile | estimate 23,000; plan 18,726, the synthesized count (ceiling 46,000) | 18,726 synthesized, 22,204 placed with the tree and repair cells | clean run 2 |
+| cells, top's own logic | estimate 19,000; plan 38,296, the synthesized count (ceiling 38,000; the bar is 1.5 times it) | 38,296 synthesized, 45,651 placed with ties, the tree, hold and ECO cells | clean run 2 |
 
 Every top figure that involves the SRAMs rests on their typical-only model (10% derate)
 and is an estimate. The planned sizes are derived unit by unit in the specification
@@ -72,7 +68,7 @@ every level. Only `SIGNOFF PASS` from `signoff` is signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: everything that CI runs |
-| `make signoff` | both levels from synthesis to GDS, the ECO included, `signoff run --record` on each, and every own script (`flow/signoff.sh`; about 3.5 hours on 15 cores) |
+| `make signoff` | both levels from synthesis to GDS, the ECO included, `signoff run --record` on each, every own script and `make views` (`flow/signoff.sh`; about 4.5 hours at eight threads) |
 | `make views` | the hand-off views of both levels from their final databases, each read back by the tool that consumes it |
 | `make tile-place`, `make tile-final` | the tile through placement, or to GDS |
 | `make tile-views TILE_VIEW_STAGE=6_final` | the tile's abstract LEF and SS, TT and FF Liberty models, one corner a session |
@@ -107,10 +103,17 @@ benches of the solver and the visibility accumulator (`tests/unit`).
 
 ## Release
 
-Release 1.0 has not been made: a release needs `signoff run --release` to pass on both
-levels, and the top's last run failed. The hand-off views (`make views`) have been
-written and read back from the databases of top route 2 (eco1) and tile route 2 while
-the scripts were written, not yet from a signed-off top.
+Release 1.0 is commit 7fe4298, tagged v1.0. Its clean `make signoff` (clean run 2)
+passed at both levels with every own script, and `signoff run --release` then gave
+SIGNOFF PASS on both levels on that run's databases. The same run built the hand-off
+views with `make views` and read each one back. A checkout of the tag rebuilds the
+signed-off tile and top databases, the tile's abstract and SS and FF models, and the
+bit-slice placement script with `make signoff`.
+
+The margins of the release are thin at the top: setup +2.4 ps at SS, hold +5.7 ps at SS,
+port skew 44.1 ps against 47.05 ps, the worst slew 0.5 ps under its limit and IR on
+VSS 0.02 points under its share. The routed top does not repeat exactly from run to run,
+because its global route already differed from clean run 1's at the same thread count.
 
 ## RTL freeze
 
