@@ -76,9 +76,11 @@ reported "2 leaf buffers left without a load removed".
 
 The margins are thin. Setup at SS is +2.4 ps on the ingest's clock-gate enable, hold
 +5.7 ps at SS on an ingest input, port skew 44.1 ps against 47.05 ps, the worst slew
-0.5 ps under its limit and IR on VSS 0.02 points under. The setup slack of the solver's
-multiply-accumulate was not read separately in this run, so its 15 ps target is
-unchecked here (clean run 1 read +24.3 ps as the whole top's worst).
+0.5 ps under its limit and IR on VSS 0.02 points under. The solver's multiply-accumulate
+holds +21.0 ps of setup at SS (``u_solver/u_mac/stage2_real_sum[17]``), above its 15 ps
+target. That figure came from one extra session of the flat timing script after the
+run, on the run's netlists and SS parasitics, with a report of the paths into
+``u_solver/u_mac`` added to a scratch copy of the script.
 
 The run ended at 20:16 with 14 steps passed and none failed. ``make views`` wrote 21
 view files of both levels from the signed-off databases and passed all 17 read-back

@@ -35,7 +35,7 @@ commit 7fe4298 (release 1.0), recorded in runs/signoff-clean-2.rst.
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | clean run 2 |
 | compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +100.7 ps, routed and extracted | clean run 2 |
 | hold, tile | met at FF with 8 ps uncertainty | +14.4 ps | clean run 2 |
-| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +2.4 ps, on the ingest's clock-gate enable; the MAC's own slack was not read in this run (+24.3 ps as the top's worst in clean run 1) | clean run 2 |
+| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +2.4 ps, on the ingest's clock-gate enable; the MAC's worst endpoint +21.0 ps (flat timing at SS, read once with an extra report on the run's netlists and SPEF) | clean run 2 |
 | hold, top | met at FF | +10.9 ps at FF, +5.7 ps at SS | clean run 2 |
 | flat timing across the hierarchy | met at SS and FF, every net annotated | 312,147 of 312,147 nets annotated; setup +4.2 ps at SS, hold +10.1 ps at FF | clean run 2 (`make flat-timing`) |
 | port skew, top | within 5% of the period (47 ps) at every corner | 44.1 ps at SS, 39.7 ps at TT, 35.5 ps at FF, 294 port registers | clean run 2 |
