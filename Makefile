@@ -114,6 +114,7 @@ tile-bitslice-check:
 
 
 # every level from synthesis to GDS, the sign-off command on each, and the project's own checks
+# with RECORD=1 the run writes runs/signoff.csv anew instead of comparing with it
 .PHONY: signoff
 signoff:
-	bash flow/signoff.sh
+	RECORD="$(RECORD)" bash flow/signoff.sh

@@ -5,7 +5,11 @@ The plan was reviewed against the requirements before design work began, in thre
 passes. Each pass worked concrete cases through the plan for one class of failure
 (ordinary operation, limits and mode changes, and the budgets). A second review of
 the revised plan found R2-1 and R2-2. The bit-exact model's solve tests found M1,
-which has no fix in this design.
+which has no fix in this design. Clock gates on the solver's working gain rings
+changed the architecture after RTL freeze, and that change was reviewed the same
+way. CG1 is its reason, and CG2 to CG8 are the cases worked through the gated
+rings. CG9 stores the three rings with alternating polarity, and its row works the
+same cases through the new encoding.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +139,128 @@ which has no fix in this design.
        against the model's gain words. Its runs test=workload and test=flags_floor
        also check the phases to within 8 degrees after removing the common
        rotation.
+   * - CG1
+     - The working gain rings have flops without an enable, so each of their 2,048
+       bits held its value through a two-gate select (4,254 gates, with 477 buffers
+       on the ring controls). The synthesized top's own logic came to 38,296 cells
+       against its ceiling of 38,000.
+     - serious
+     - Each ring is clocked through its own clock gate (``u_first_ring_gate``,
+       ``u_second_ring_gate``), open in the cycles in which the ring turns. A ring bit
+       is then a plain shift stage, and only the tail word keeps its load select.
+     - top synthesis (``make top-synth``), 35,730 cells, of which the working rings
+       take 4,229 (specification, Planned size)
+   * - CG2
+     - A gated ring turns at the edge that ends a cycle with its enable high, as a
+       flop with an enable would, so the enables were followed where they change.
+       At a solve start both gates stay closed through the 32 weight reads, which
+       are not slots, and the old ring's gate first opens with the operand of the
+       first product slot. At the end of an iteration dish 31's gain enters the new
+       ring in the cycle of its phasor's done (cycle T). ``iteration_done`` is high in
+       T+1 and the roles swap at the end of T+1. The last operand of the iteration
+       arrived before dish 31's phasor started and the next iteration requests its
+       first visibility in T+2, so neither gate opens in T+1 and the swap falls
+       between two closed cycles.
+     - none
+     - None needed.
+     - solver unit bench (``tests/unit``, 12 solves of 1 to 16 iterations, each at
+       0, 10 and 50% stalls), top bench runs test=workload and test=model_compare
+   * - CG3
+     - A register read in mid-solve. A gain read is served from the result store,
+       which is not gated, and never from the working rings. A visibility read
+       takes the solver's SRAM slot and the sequencer pauses for that cycle, so the
+       operands have a gap of one cycle, in which the old ring's gate stays closed
+       where the hold select used to keep the ring.
+     - none
+     - None needed.
+     - solver unit bench stall runs (up to 16,176 stalled requests in one solve),
+       top bench run test=regs_under_traffic
+   * - CG4
+     - A reset of either domain in mid-solve. In the first cycle of ``rst_n`` the
+       gates still follow the state before the reset, so a ring can turn once more,
+       as it could load before. From the second cycle the operand, phasor and phase
+       flops are cleared and both gates stay closed. ``unity_start`` makes the old
+       ring read (32767, 0) until the new ring has taken all 32 gains of the first
+       iteration, so no ring word from before the reset is read, and neither the
+       rings nor the gate's latch, which follows its enable in every low clock
+       phase, needs a reset. ``reg_rst_n`` does not reach the solver.
+     - none
+     - None needed.
+     - solver unit bench (a reset at a random cycle of a solve, then a start in the
+       first cycle after it, in three solves), top bench runs test=reset_compute,
+       test=reset_register and test=reset_both, four-state check (``make
+       four-state``)
+   * - CG5
+     - Scan shift through the gated flops. ``scan_en`` drives SE of both ring gates,
+       so the ring clocks run in every shift cycle. The stitcher traces a clock pin
+       through clock gates to its port, so the 2,048 ring flops stay on chain 0 of
+       ``clk``.
+     - none
+     - None needed.
+     - scan shift simulation through every chain (``tests/scan/run.sh``), which needs
+       the next top layout
+   * - CG6
+     - The gate's enable. The ICG holds its enable in a latch that closes at the
+       rising edge of its own clock pin, so the enable has a full period less the
+       gate's setup. The clock tree hangs a gate early by the insertion delay of its
+       own subtree, which is deeper for 1,024 flops than for the 256 behind
+       ``u_ingest/u_set_gate``, whose enable from ``in_valid`` holds the top's worst
+       setup slack. The ring enables come from flops (operand valid and weight tag,
+       phase, phasor done, ``new_in_second``) through about three gates, with no port
+       or datapath in their cone.
+     - none
+     - None needed.
+     - setup at SS in the next sign-off run of the top
+   * - CG7
+     - Hold inside a ring. A ring bit's D now comes from its neighbour's output
+       through the output inverter alone, where the select added two gates, and
+       launch and capture sit on one gated subtree. Skew inside that subtree above
+       the path delay less 8 ps of hold uncertainty needs hold buffers.
+     - minor
+     - None in the RTL. Hold repair after the clock tree covers these paths, as it
+       covers every scan path from QN to SI.
+     - hold at SS and FF in the next sign-off run of the top
+   * - CG8
+     - The top's clock tree. ``flow/top/pre_cts.tcl`` takes the SRAM clock pins off
+       ``clk`` and gives the ungated port registers of ``in_*`` and ``gain_*`` a buffer
+       each, and touches no ring flop. ``flow/top/post_cts.tcl`` finds every ICG whose
+       clock comes from ``clk`` through buffers alone, follows its output to its
+       registers and hangs its clock pin from the tap within 150 um that puts their
+       mean arrival on that of the free registers. It finds the two ring gates by
+       that query, so neither script needs a change.
+     - none
+     - None needed.
+     - next top clock tree run, whose log names each gate with its register count
+       and the tap it was hung from
+   * - CG9
+     - Without the selects every ring bit carries an inverter on its flop output
+       (1,984 in the working rings and 992 in the result store), because the flops
+       have only QN. Word k of each ring is therefore stored inverted when k is odd.
+       A turn loads each flop with the next flop's QN, and the tail (word 31) takes
+       the inverted head or new word. Five cases were worked through. (1) At an
+       iteration boundary the new ring's last load is inverted at the tail like every
+       other, and after the swap the old ring's turns copy the true head into the
+       inverted tail, so every turn keeps the rule and the head (word 0) stays true
+       whatever the number of turns. (2) After reset the rings hold unknown words in
+       either polarity, and ``unity_start`` hides them until the new ring has taken
+       all 32 gains, each written through the tail. (3) A register read in mid-solve
+       takes result word (d - m) mod 32, which is stored inverted when that position
+       is odd, so the read is corrected by the position's low bit after the 32:1
+       select. (4) In scan shift a flop takes SI, not D, so the chain shifts the
+       stored bits and its inversion count is one per flop as before. The
+       equivalence check compares the final netlist with the synthesized one, which
+       carry the same encoding. (5) A ring bit's D is now its neighbour's QN with no
+       gate between them, in all three rings, so hold inside a ring rests on
+       clock-to-output delay against skew, as CG7 describes for the gated rings.
+     - minor
+     - The encoding is in ``xcor_solver``, and no port bit changes. The top's own
+       logic came down from 35,730 to 33,162 cells, and its inverters on flop
+       outputs from 5,770 to 3,083 (``make top-synth NUM_CORES=2``, specification,
+       Planned size).
+     - solver unit bench (``make unit-test``), which checks every gain word and
+       ``gain_word`` at a random dish in every cycle of its solves, across every
+       swap and after a reset in mid-solve. Top bench runs test=workload,
+       test=regs_under_traffic, test=reset_compute and test=reset_both, the
+       four-state check (``make four-state``), the scan shift simulation
+       (``tests/scan/run.sh``) at the next top layout, and hold at SS and FF in the
+       next sign-off run of the top

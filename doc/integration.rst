@@ -547,7 +547,27 @@ its supply pins on M6 above it, and the placement script is sourced on the tile'
 floorplan, where every register that it names must land on its site.
 
 The Liberty models are written in ``func`` with the port drivers left out and the
-clock tree propagated. Shift timing at the chip level needs the netlist, the SPEF and
+clock tree propagated.
+
+The tile's models are written by OpenSTA's ``write_timing_model`` and then corrected in
+the same session (``flow/tile/views.tcl``). The writer sets the SDC's 5% derates aside
+while it builds the model and keeps only the longest clock-to-output delay, so its
+input checks came out 10 ps (FF) to 17 ps (SS) optimistic on hold, and its fast model
+gave the longest path for hold. Each input's setup and hold check is therefore set to
+the derated figure of the tile's netlist and SPEF, and each clock-to-output table is
+shifted so that, at the 4 fF load of the SDC, it gives the nominal delay of the
+shortest path in the FF model and of the longest in the SS and TT models. The top's own
+derates then bring these to the derated figures. Each check is scalar, taken at the
+slews of ``flow/tile/view_slews.tcl``: 24 ps (SS) and 14 ps (FF) at ``clk``, which the
+top delivers from a BUFx12 beside each tile's clock pin, and 30 ps and 16 ps at the
+data inputs. A check moves by about 0.085 ps for each ps of clock slew at the pin.
+
+``make tile-view-check`` times the SS and FF models against the signed-off netlist and
+SPEF of the same corner, port by port, with the same constraints, and fails on any
+figure more than 3 ps apart. The FF model's outputs are compared on their shortest
+paths and the SS model's on their longest. A SS model's outputs are therefore
+optimistic for hold at SS by the spread between its longest and shortest paths, and
+hold at SS across the tile boundary is judged by flat timing. Shift timing at the chip level needs the netlist, the SPEF and
 the ``shift`` SDC. The slack of the views at each corner and mode is printed by the
 read-back sessions of ``make views`` on the final database.
 

@@ -285,12 +285,28 @@ makes the previous ring read as (32767, 0) until the end of the first iteration,
 neither ring is reset. After the last iteration the ring of previous gains holds the
 result, and the next solve starts from it.
 
+Each ring is clocked through its own clock gate (``u_first_ring_gate`` and
+``u_second_ring_gate``), which is open only in the cycles in which that ring turns.
+The ring of previous gains turns in each slot with an operand and in each output
+cycle, and the ring of new gains when a phasor is done. A ring that does not turn is
+not clocked, so a ring bit has no hold select and only the tail word has a load
+select. The roles swap in the cycle after dish 31's phasor is done, in which neither
+gate is open.
+
+The ring flops have only an inverting output, so the rings store their words with
+alternating polarity. Word k is held inverted when k is odd, and a turn loads each
+flop from the next flop's inverting output without an inverter between them. Word 0,
+the head, holds the true word, and word 31, the tail, takes the inverted new gain or
+the inverted head. Each turn keeps this rule, so it holds whatever the number of
+turns and across the swap. The encoding is internal and changes no port.
+
 The result store is a third ring of 32 x 32 bits. It turns every cycle, so that only
 its tail word needs a load select. Word k holds dish (k + m) mod 32, where m counts
 cycles modulo 32. The gains leave when m is 0, so that dish d is loaded into the tail
 in the cycle where m is d. The output therefore waits up to 32 cycles after the last
-iteration. A register read of dish d takes word (d - m) mod 32, and a word not loaded
-since reset reads (32767, 0).
+iteration. The result store uses the same alternating polarity as the working
+rings. A register read of dish d takes word (d - m) mod 32, inverted when that word
+number is odd, and a word not loaded since reset reads (32767, 0).
 
 Phasor
 ~~~~~~
@@ -384,8 +400,8 @@ Units
      - top
      - weights, read sequencer, shift and round (``xcor_shift_round``), complex
        multiply-accumulate (``xcor_complex_mac``, ``xcor_booth_mul``,
-       ``xcor_prefix_adder``), phasor (``xcor_cordic``), two working gain rings and
-       the result ring (3 x 32 x 32 bits)
+       ``xcor_prefix_adder``), phasor (``xcor_cordic``), two working gain rings, each
+       behind its own clock gate, and the result ring (3 x 32 x 32 bits)
    * - ``xcor_regport``
      - top
      - ``reg_clk`` front end, handshake synchronizers, register file, readback mux
@@ -402,9 +418,12 @@ Planned size
 ~~~~~~~~~~~~
 
 The planned size of each unit is its cell count in the synthesis of tile route 2
-and top route 2, at BANKS = 3. Both levels are synthesized hierarchically, so every
-module keeps its own cells, and the count below assigns each gate of a module to the
-registers or ports that its output reaches. Flops are ``DFFHQNx1_ASAP7_75t_L`` in
+and top route 2, at BANKS = 3. The solver's rows and the top's total are from the
+synthesis after the working gain rings were given clock gates and the three rings
+alternating polarity (``make top-synth NUM_CORES=2``), which changed only the
+solver's own logic. Both levels are synthesized
+hierarchically, so every module keeps its own cells, and the count below assigns
+each gate of a module to the registers or ports that its output reaches. Flops are ``DFFHQNx1_ASAP7_75t_L`` in
 synthesis, and the floorplan replaces them by ``SDFHx1_ASAP7_75t_L`` scan flops. The
 estimates are the figures that the design started from, 23,000 cells per tile and
 19,000 in the top's own logic, with the split by unit where one was made.
@@ -459,15 +478,15 @@ estimates are the figures that the design started from, 23,000 cells per tile an
        read-valid flops, and one clock gate.
    * - ``xcor_solver``, working gain rings
      - none by part
-     - 6,815
-     - 2,049 flops, each ring bit with a two-gate select to turn, hold or load
-       (4,254 gates), and 477 buffers on the ring controls
+     - 2,238
+     - 2,049 flops without output inverters, the tail words' load selects and the
+       gate enables (167 gates), 20 buffers and two clock gates
    * - ``xcor_solver``, result store
      - none by part
-     - 4,049
-     - 1,024 ring flops with an inverter on almost every output (1,010), 32 load
-       flags, 32 read-data flops, the tail's load select and the 32-bit 32:1 read
-       mux for gain register reads (1,707 gates), 230 buffers
+     - 3,456
+     - 1,024 ring flops, 294 of them with an output inverter, 32 load flags, 32
+       read-data flops, the tail's load select, the 32-bit 32:1 read mux for gain
+       register reads with its polarity correction, and about 240 buffers
    * - ``xcor_solver``, multiply-accumulate
      - none by part
      - 9,122
@@ -486,14 +505,14 @@ estimates are the figures that the design started from, 23,000 cells per tile an
      - two 32-bit to 18-bit shifters with rounding and clamp (468 each)
    * - ``xcor_solver``, the rest
      - none by part
-     - 1,851
+     - 1,887
      - weights, read sequencer and visibility index, settings sampled at solve start,
        gain operand select, self and previous gain, operand register (356 flops in
        all)
    * - ``xcor_solver``
      - 8,000
-     - 26,744
-     - 4,055 flops
+     - 21,610
+     - 4,055 flops and two clock gates
    * - ``xcor_regport``
      - 1,500
      - 1,237
@@ -511,15 +530,25 @@ estimates are the figures that the design started from, 23,000 cells per tile an
        had 2,545 hold cells in all, not counted by SRAM input)
    * - top's own logic
      - 19,000
-     - 38,296
-     - 6,422 flops and 3,846 inverters on flop outputs
+     - 33,162
+     - 6,422 flops and 3,083 inverters on flop outputs
 
 The estimates counted storage in bits and logic in gates, but the flops used here
 have only an inverting output and no enable, so most flops of the top carry an
-output inverter and every flop that holds its value carries a two-gate select. This
-made the solver's three 1,024-bit rings about 10,900 cells, and with four
-multipliers of 1,612 cells each the solver came to 26,744 against 8,000, while the
-tile came in under its estimate because its edge is an OR tree of 743 cells.
+output inverter and every flop that holds its value carries a two-gate select. In
+the release synthesis this made the solver's three 1,024-bit rings about 10,900
+cells, the working rings 6,815 of them with 4,254 select gates and 477 control
+buffers, and the top's own logic 38,296 cells against its ceiling of 38,000. Clock
+gates on the working rings removed the selects and the control buffers, though
+each ring bit then had an output inverter that the select had absorbed, and the top
+came to 35,730 cells with 5,770 inverters on flop outputs. Storing the three rings
+with alternating polarity removed the working rings' 1,984 output inverters and 698
+of the result store's, so the top's own logic is now 33,162 cells. The result
+store turns every cycle, has no hold select and keeps its clock. Its 32:1 read mux
+still needs a true or inverted bit from each ring flop, which leaves 294 output
+inverters. With four multipliers of 1,612 cells each the solver comes to 21,610
+against 8,000, while the tile came in under its estimate because its edge is an OR
+tree of 743 cells.
 
 The top's count includes 1,251 cells that the flow removes before placement. They
 are the 1,076 set bus buffers of the stops and logic whose outputs reach nothing or
@@ -536,12 +565,11 @@ Area to recover
 ~~~~~~~~~~~~~~~
 
 Each module is synthesized for any value at its ports, so logic that a constant
-makes redundant is kept. The synthesized top has 191 gates with a constant output
-and 953 gates with a constant input, besides the tie cells that drive them. The ECO
-of top route 2 replaced 5 of the former by ties and gave 689 constant inputs ties of
-their own, and the rest stay in the routed top. These gates do no work that a
-smaller gate, a wire or a tie could not do, and they are area to recover after
-release. They come from these constants:
+makes redundant is kept. The synthesized top of release 1.0 has 191 gates with a
+constant output and 953 gates with a constant input, besides the tie cells that drive
+them. The ECO of top route 2 replaced 5 of the former by ties and gave 689 constant
+inputs ties of their own, and the rest stay in the routed top. They come from these
+constants:
 
 - the ``negate`` input of the four Booth multipliers (595 gates with a constant input
   and 52 with a constant output)
@@ -553,6 +581,20 @@ release. They come from these constants:
 - the zero chain inputs of stop 0, whose 81 merge gates pass the tile's dump
   unchanged
 - the constant operand bits of the phasor's four adders (21)
+
+The top's synthesis now removes most of this logic. ``XCOR_FLATTEN_LEAVES`` in the
+top's synthesis settings names the arithmetic that is flattened into its parent
+before synthesis: the shift and round into ``xcor_solver`` and the prefix adders into
+``xcor_vis_acc`` and ``xcor_cordic``. Every other module keeps its hierarchy, so the
+instance paths of the units, stops, clock gates, synchronizers and SRAM wrappers are
+unchanged. The Booth multiplier takes its negation as the parameter ``NEGATE``, and
+stop 0 has no chain merge. The multipliers and final adders of the
+multiply-accumulate stay separate modules, because flattening them into it added 847
+cells under the flow's delay-driven mapping. The multiply-accumulate therefore keeps
+76 gates with a constant input and 46 with a constant output, 24 of the latter being
+buffers on the multipliers' constant output bits. The synthesized top's own logic went
+from 38,296 to 37,557 cells and lost 139 um\ :sup:`2` of cell area, and its inverters
+on flop outputs went from 3,846 to 3,788.
 
 The tile has no such logic apart from the tie on its ``scan_out``.
 
@@ -677,16 +719,29 @@ the registers that no clock gate drives, and the following parts are hung from i
    * - accepted set
      - 256 behind ``u_ingest/u_set_gate``
      - the clock gate, hung from the tap that puts its registers at the target
+   * - working gain rings
+     - 1,024 behind each of ``u_solver/u_first_ring_gate`` and
+       ``u_solver/u_second_ring_gate``
+     - the same
    * - other clock gates and the SRAMs
      - their own
      - the same, the SRAMs 40 ps ahead of the target for their read path
    * - tiles
      - inside the tiles
-     - the macro tree, balanced by the builder against the tiles' insertion delay
+     - the macro tree, balanced by the builder against the tiles' insertion delay,
+       and a BUFx12 beside each tile's clock pin
 
 A register leaf that the builder hangs more than 100 um from its driver is hung again
 from a tap of the tree within 60 um, because the builder reaches such leaves through
 long-wire repeaters. The figures are recorded in ``runs/`` (top clock tree 3).
+
+The builder clusters the tiles' clock pins in groups of up to four and drives each
+group from one buffer, up to 144 um from a pin, which gave slews of 20 to 241 ps at
+the tiles' clock pins at SS. The tile's timing views take their checks at one clock
+slew, and a check moves by about 0.085 ps for each ps of it, so each tile's clock pin
+gets a BUFx12 of its own 1.5 um outside the tile. That brings the slews to 20 to 28 ps
+at SS, near the 24 ps of the SS view, and moves the tiles' arrival later by 20 to
+45 ps (a trial on the clock tree of top route 5).
 
 Resets
 ------
@@ -893,11 +948,12 @@ The figures below use the planned tile of 93 x 62 um. The built tile of 89.1 x
 The tile rows are 6 x 93 + 5 x 6 = 588 um long and 2 x 62 + 14 = 138 um high. The
 east end gets the remaining 102 um of the 690 um length, of which the two SRAM
 columns take 2 x 16.72 = 33.4 um, and a column of three 42 um SRAMs is 126 um high.
-The top's own logic synthesizes to 38,296 cells of 5,009 um\ :sup:`2` with 6,422
-flops (see Planned size), and top route 2 (eco1) holds 6,499 um\ :sup:`2` of its
-cells. The spine (588 x 14 um) and the east end between the SRAM columns (about 68 x
-138 um) offer about 17,700 um\ :sup:`2`, so the top's rows are lightly filled and the
-solver's wiring has room.
+The top's own logic synthesizes to 33,162 cells of 4,553 um\ :sup:`2` with 6,422
+flops (see Planned size). Top route 2 (eco1), built before the ring clock gates from
+38,296 cells of 5,009 um\ :sup:`2`, holds 6,499 um\ :sup:`2` of its cells. The spine
+(588 x 14 um) and the east end between the SRAM columns (about 68 x 138 um) offer
+about 17,700 um\ :sup:`2`, so the top's rows are lightly filled and the solver's
+wiring has room.
 
 The spine carries 351 east-west wires (256 sample bits, the 12-bit control word, the
 compute reset and two 41-bit dump chains). The spine's own 14 um holds 218 M6 tracks,
@@ -1061,7 +1117,7 @@ figures in the last column name the run or test that made them.
      - 18,033 (tile placement 1)
    * - placed cells, top's own logic
      - 38,000
-     - 38,296 synthesized (estimate 19,000)
+     - 33,162 synthesized (estimate 19,000)
      - 37,504 (top placement 2), 46,655 with the clock tree, hold and ECO cells (top
        route 2, eco1)
    * - tile utilization

@@ -11,6 +11,10 @@ FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func
 FLAT_STA := sta -no_init -no_splash -threads 2 -exit
 
+# least slack of release 1.1, in ps
+FLAT_SETUP_TARGET_PS ?= 10
+FLAT_HOLD_TARGET_PS ?= 5
+
 .PHONY: flat-timing
 
 # one session a corner, because with several corners loaded the clock latencies of the corners mix
@@ -24,6 +28,7 @@ flat-timing:
 	    TOP_NETLIST="$(FLAT_TOP_NETLIST)" TILE_NETLIST="$(FLAT_TILE_NETLIST)" \
 	    TOP_SPEF="$(subst %,$$corner,$(FLAT_TOP_SPEF))" TILE_SPEF="$(subst %,$$corner,$(FLAT_TILE_SPEF))" \
 	    CORNER=$$corner MODE=$$mode FLOW_HOME="$(FLOW_HOME)" \
+	    SETUP_TARGET_PS=$(FLAT_SETUP_TARGET_PS) HOLD_TARGET_PS=$(FLAT_HOLD_TARGET_PS) \
 	      $(FLAT_STA) flow/flat_timing.tcl >$$log 2>&1 || status=1; \
 	    grep -E '^(annotated nets|setup WNS|hold WNS)' $$log; \
 	    sed -n '/^session:/,$$p' $$log; \

@@ -243,9 +243,13 @@ if {[catch {
   puts ""
   foreach {check side} {setup max hold min} {
     set worst [sta::worst_slack_cmd $side]
-    puts "$check WNS [ps $worst] ps, TNS [ps [sta::total_negative_slack_cmd $side]] ps"
+    set name [string toupper $check]_TARGET_PS
+    set target [expr {[info exists env($name)] && $env($name) ne "" ? $env($name) : 0}]
+    puts "$check WNS [ps $worst] ps, TNS [ps [sta::total_negative_slack_cmd $side]] ps, target $target ps"
     if {$worst < 0} {
       fail "$check WNS [ps $worst] ps at $corner"
+    } elseif {$worst * 1e12 < $target} {
+      fail "$check WNS [ps $worst] ps, under the target of $target ps at $corner"
     }
   }
   foreach {check side} {setup max hold min} {

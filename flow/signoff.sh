@@ -8,6 +8,12 @@ rm -rf "$log"
 mkdir -p "$log"
 jobs="${SIGNOFF_JOBS:-8}"
 
+# the record check compares with runs/signoff.csv unless a new record is asked for
+record=()
+if [ -n "${RECORD:-}" ]; then
+    record=(--record)
+fi
+
 # a step's verdict goes to its own file, because the tile's checks run in a background shell
 step() {
     local name=$1
@@ -40,7 +46,8 @@ tile_checks() {
     step tile_checks make tile-checks CHECK_ODB=build/tile/results/asap7/xcor_tile/base/3_place.odb
     step tile_bitslice make tile-bitslice-check
     step tile_scan make scan-tile
-    step tile_signoff signoff_level signoff/xcor_tile.toml -j 4 --record
+    step tile_signoff signoff_level signoff/xcor_tile.toml -j 4 "${record[@]}"
+    step tile_view_check make tile-view-check
 }
 
 # tile: layout and views from the routed database
@@ -56,7 +63,7 @@ wait $tile_shell
 
 step top_checks make top-checks
 step top_scan make scan-top
-step top_signoff signoff_level signoff/xcor_top.toml -j "$jobs" --record
+step top_signoff signoff_level signoff/xcor_top.toml -j "$jobs" "${record[@]}"
 
 # across the hierarchy
 step flat_timing make flat-timing

@@ -52,7 +52,7 @@ $(TILE_VIEW_DIR)/xcor_tile.lef: $(TILE_RESULTS)/6_final.odb flow/tile/views.tcl
 
 # views.tcl reads the SPEF that the flow's final report extracted, which equals the SPEF view but for its date
 $(TILE_VIEW_DIR)/xcor_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef flow/tile/views.tcl \
-		flow/tile/xcor_tile.sdc
+		flow/tile/view_slews.tcl flow/tile/xcor_tile.sdc
 	$(TILE_VIEW_SCRIPT) TILE_VIEW=$* RUN_LOG_NAME_STEM=views_$*
 	mkdir -p $(@D)
 	cp $(VIEWS_WORK)/xcor_tile/xcor_tile_$*.lib $@

@@ -1,12 +1,13 @@
-module xcor_booth_mul (
+module xcor_booth_mul #(
+  parameter bit NEGATE = 1'b0
+) (
   input  logic [17:0] multiplicand,
   input  logic [17:0] multiplier,
-  input  logic        negate,
   output logic [35:0] sum,
   output logic [35:0] carry
 );
 
-  // sum + carry is the product, negated when negate is set, plus 0x5_5554_0000, with no
+  // sum + carry is the product, negated when NEGATE is set, plus 0x5_5554_0000, with no
   // wrap. inverting each partial product's sign bit keeps the rows unsigned, and the
   // constant this leaves (2^18 for each of the nine rows) is taken off by the accumulator.
 
@@ -41,7 +42,7 @@ module xcor_booth_mul (
     assign window = multiplier_padded[k+k+2:k+k];
     assign digit_one = window[1] ^ window[0];
     assign digit_two = (window[2] & !window[1] & !window[0]) | (!window[2] & window[1] & window[0]);
-    assign digit_negative[k] = window[2] ^ negate;
+    assign digit_negative[k] = window[2] ^ NEGATE;
     assign magnitude = ({19{digit_one}} & multiplicand_wide) | ({19{digit_two}} & {multiplicand_wide[17:0], 1'b0});
     assign partial[k] = magnitude ^ {19{digit_negative[k]}};
   end

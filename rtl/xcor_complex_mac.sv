@@ -62,34 +62,38 @@ module xcor_complex_mac (
   logic [35:0] imag_real_sum;
   logic [35:0] imag_real_carry;
 
-  xcor_booth_mul u_real_real (
+  xcor_booth_mul #(
+    .NEGATE(1'b0)
+  ) u_real_real (
     .multiplicand(stage1_visibility_real),
     .multiplier(stage1_gain_real),
-    .negate(1'b0),
     .sum(real_real_sum),
     .carry(real_real_carry)
   );
 
-  xcor_booth_mul u_imag_imag (
+  xcor_booth_mul #(
+    .NEGATE(1'b1)
+  ) u_imag_imag (
     .multiplicand(stage1_visibility_imag),
     .multiplier(stage1_gain_imag),
-    .negate(1'b1),
     .sum(imag_imag_sum),
     .carry(imag_imag_carry)
   );
 
-  xcor_booth_mul u_real_imag (
+  xcor_booth_mul #(
+    .NEGATE(1'b0)
+  ) u_real_imag (
     .multiplicand(stage1_visibility_real),
     .multiplier(stage1_gain_imag),
-    .negate(1'b0),
     .sum(real_imag_sum),
     .carry(real_imag_carry)
   );
 
-  xcor_booth_mul u_imag_real (
+  xcor_booth_mul #(
+    .NEGATE(1'b0)
+  ) u_imag_real (
     .multiplicand(stage1_visibility_imag),
     .multiplier(stage1_gain_real),
-    .negate(1'b0),
     .sum(imag_real_sum),
     .carry(imag_real_carry)
   );

@@ -3,6 +3,7 @@ module xcor_solver
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [3:0]  exponent,
   input  logic [31:0] flags,
@@ -265,10 +266,16 @@ module xcor_solver
   logic                    unity_start;
   logic                    old_turn;
   logic                    new_shift;
+  logic                    first_turn;
+  logic                    second_turn;
+  logic                    first_ring_clock;
+  logic                    second_ring_clock;
   logic [31:0]             new_word;
   logic [31:0]             ring_head;
 
   assign old_turn = operand_slot || (phase == OUTPUT);
+  assign first_turn = new_in_second ? old_turn : new_shift;
+  assign second_turn = new_in_second ? new_shift : old_turn;
 
   always_comb begin
     if (unity_start) begin
@@ -282,13 +289,29 @@ module xcor_solver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (new_in_second ? old_turn : new_shift) begin
-      first_ring <= {new_in_second ? first_ring[0] : new_word, first_ring[DISHES-1:1]};
-    end
-    if (new_in_second ? new_shift : old_turn) begin
-      second_ring <= {new_in_second ? new_word : second_ring[0], second_ring[DISHES-1:1]};
-    end
+  // ring clocks, gated so that a ring that does not turn needs no hold path
+  xcor_clock_gate u_first_ring_gate (
+    .clk(clk),
+    .enable(first_turn),
+    .scan_en(scan_en),
+    .gated_clk(first_ring_clock)
+  );
+
+  xcor_clock_gate u_second_ring_gate (
+    .clk(clk),
+    .enable(second_turn),
+    .scan_en(scan_en),
+    .gated_clk(second_ring_clock)
+  );
+
+  // word k is stored inverted when k is odd, so that each ring flop takes the next flop's QN
+  // straight, since the flops have no true output. word 0 stays true and the tail is inverted
+  always_ff @(posedge first_ring_clock) begin
+    first_ring <= ~{new_in_second ? first_ring[0] : new_word, first_ring[DISHES-1:1]};
+  end
+
+  always_ff @(posedge second_ring_clock) begin
+    second_ring <= ~{new_in_second ? new_word : second_ring[0], second_ring[DISHES-1:1]};
   end
 
   // gain operand and the previous gain of each dish, kept for a zero sum
@@ -411,7 +434,8 @@ module xcor_solver
 
   // result store, a ring that turns every cycle so that it needs no hold path. word k holds
   // dish k + result_phase, and the output waits for result_phase 0 so that dish d enters the
-  // tail in the cycle where result_phase is d.
+  // tail in the cycle where result_phase is d. odd words are stored inverted, as in the
+  // working rings.
   logic [DISHES-1:0][31:0] result_ring;
   logic [DISHES-1:0]       result_loaded;
   logic                    result_load;
@@ -419,7 +443,7 @@ module xcor_solver
   assign result_load = phase == OUTPUT;
 
   always_ff @(posedge clk) begin
-    result_ring <= {result_load ? ring_head : result_ring[0], result_ring[DISHES-1:1]};
+    result_ring <= ~{result_load ? ring_head : result_ring[0], result_ring[DISHES-1:1]};
   end
 
   always_ff @(posedge clk) begin
@@ -457,12 +481,14 @@ module xcor_solver
   end
 
   // register port read of the result store
-  logic [4:0] result_position;
+  logic [4:0]  result_position;
+  logic [31:0] result_word;
 
   assign result_position = gain_index - result_phase;
+  assign result_word = result_ring[result_position] ^ {32{result_position[0]}};
 
   always_ff @(posedge clk) begin
-    gain_word <= result_loaded[gain_index] ? result_ring[result_position] : UNITY;
+    gain_word <= result_loaded[gain_index] ? result_word : UNITY;
   end
 
 endmodule

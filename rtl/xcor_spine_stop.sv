@@ -138,10 +138,20 @@ module xcor_spine_stop
   end
 
   // chain merge
-  assign north_merged_valid = north_d_valid | north_chain_valid;
-  assign north_merged_data = north_d_valid ? north_d_data : north_chain_data;
-  assign south_merged_valid = south_d_valid | south_chain_valid;
-  assign south_merged_data = south_d_valid ? south_d_data : south_chain_data;
+  // stop 0 starts the chains, so its merge is left out: each stop is synthesized on its own and
+  // would not see the zero chain inputs that the top gives it
+  if (COLUMN == 0) begin : g_chain_start
+    assign north_merged_valid = north_d_valid;
+    assign north_merged_data = north_d_data;
+    assign south_merged_valid = south_d_valid;
+    assign south_merged_data = south_d_data;
+  end
+  else begin : g_chain_merge
+    assign north_merged_valid = north_d_valid | north_chain_valid;
+    assign north_merged_data = north_d_valid ? north_d_data : north_chain_data;
+    assign south_merged_valid = south_d_valid | south_chain_valid;
+    assign south_merged_data = south_d_valid ? south_d_data : south_chain_data;
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin

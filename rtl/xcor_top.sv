@@ -252,6 +252,7 @@ module xcor_top
   xcor_solver u_solver (
     .clk(clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .start(solver_start),
     .exponent(solver_exponent),
     .flags(flags),

@@ -9,6 +9,9 @@ synth = "$work/1_2_yosys.v"
 odb = "$work/6_final.odb"
 gds = "$work/6_final.gds"
 
+[timing]
+max_fanout = 32
+
 [[mode]]
 name = "func"
 sdc = ["flow/tile/xcor_tile.sdc"]

@@ -7,6 +7,43 @@ synth = "build/top/results/asap7/xcor_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/xcor_top/eco2/6_final.odb"
 gds = "build/top/results/asap7/xcor_top/eco2/6_final.gds"
 
+# release 1.1: each electrical bar with its reason in the SDC, and the figures that the release improves
+[timing]
+max_slew_ns = 0.310
+max_fanout = 32
+
+[[goal]]
+figure = "synth_cells"
+max = 34000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5600
+
+[[goal]]
+figure = "placed_cells"
+max = 38000
+
+[[goal]]
+figure = "power_mw"
+max = 230
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.042
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.90
+
 [[macro]]
 name = "fakeram_256x64"
 

@@ -34,3 +34,4 @@ scan-top: scan-tile
 check-tests:
 	bash tests/checks/run_top.sh
 	bash tests/checks/run_flat.sh
+	bash tests/checks/run_view.sh

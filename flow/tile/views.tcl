@@ -97,4 +97,119 @@ if {$stage_number >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# the checks are scalar, taken at one slew on each port, so they are taken at the slews that the top
+# gives (flow/tile/view_slews.tcl), not at the ideal ones that the SDC leaves without drivers
+source [file join [file dirname [info script]] view_slews.tcl]
+set_input_transition [dict get $view_clock_slew $view] [get_ports clk]
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_input_transition [dict get $view_data_slew $view] $data_inputs
+
 write_timing_model -library_name xcor_tile_$view -cell_name xcor_tile $views_dir/xcor_tile_$view.lib
+
+# write_timing_model sets the SDC's derates aside while it builds the model, and keeps only the longest
+# clock-to-output delay, so the checks that it writes are nominal: 10 ps (FF) to 17 ps (SS) optimistic
+# on the hold of the inputs against the derated netlist. each input check is therefore set here to the
+# derated figure of this session. a clock-to-output table is set, at the SDC's 4 fF load, to the
+# nominal delay of the shortest path in the fast view (for hold) and of the longest in the others (for
+# setup), since the top derates the model's delays as it does a cell's
+set_clock_uncertainty 0 [get_clocks clk]
+set data_inputs [lsearch -all -inline -not -exact $data_inputs [get_ports scan_en]]
+set_input_delay 0 -clock clk $data_inputs
+set_output_delay 0 -clock clk [all_outputs]
+set period [get_property [get_clocks clk] period]
+
+proc worst_slack {delay args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    return ""
+  }
+  get_property [lindex $paths 0] slack
+}
+
+set checks [dict create]
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set hold [worst_slack min -${edge}_from $port]
+    set setup [worst_slack max -${edge}_from $port]
+    if {$hold ne ""} {
+      dict set checks $name hold_rising $edge [expr {-$hold}]
+    }
+    if {$setup ne ""} {
+      dict set checks $name setup_rising $edge [expr {$period - $setup}]
+    }
+  }
+}
+set arrivals [dict create]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    if {$view eq "ff"} {
+      set slack [worst_slack min -${edge}_to $port]
+      set arrival [expr {$slack eq "" ? "" : $slack / 0.95}]
+    } else {
+      set slack [worst_slack max -${edge}_to $port]
+      set arrival [expr {$slack eq "" ? "" : ($period - $slack) / 1.05}]
+    }
+    if {$arrival ne ""} {
+      dict set arrivals $name $edge $arrival
+    }
+  }
+}
+
+# a table's value at a load, between its two nearest points
+proc table_at {loads values load} {
+  for {set i 1} {$i < [llength $loads] - 1 && [lindex $loads $i] < $load} {incr i} {}
+  set x0 [lindex $loads [expr {$i - 1}]]
+  set x1 [lindex $loads $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
+}
+
+set model_file $views_dir/xcor_tile_$view.lib
+set source [open $model_file]
+set lines [split [read $source] \n]
+close $source
+set pin ""
+set type ""
+set group ""
+set loads {}
+set set_checks 0
+set set_tables 0
+set output_lines {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> group]} {
+  } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> group]} {
+    set group cell_$group
+  } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+    set group ""
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> axis]} {
+    set loads [split [string map {" " ""} $axis] ,]
+  } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail]} {
+    if {$type in {hold_rising setup_rising} && $group in {rise fall}
+        && [dict exists $checks $pin $type $group]} {
+      set line [format {%s%.5f%s} $head [dict get $checks $pin $type $group] $tail]
+      incr set_checks
+    } elseif {$type eq "rising_edge" && [string match cell_* $group]} {
+      set edge [string range $group 5 end]
+      if {[dict exists $arrivals $pin $edge]} {
+        set values [split [string map {" " ""} $numbers] ,]
+        set shift [expr {[dict get $arrivals $pin $edge] - [table_at $loads $values 4.0]}]
+        set line $head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail
+        incr set_tables
+      }
+    }
+  }
+  lappend output_lines $line
+}
+set target [open $model_file w]
+puts -nonewline $target [join $output_lines \n]
+close $target
+puts "views.tcl: $set_checks input checks and $set_tables clock-to-output tables set to the derated figures"
+if {!$set_checks || !$set_tables} {
+  error "views.tcl: the model's layout is not the one this script reads"
+}

@@ -627,6 +627,20 @@ check slvt {
   }
 }
 
+# hold cells, counted by the names that hold repair gives them
+check hold_cells {
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      incr hold_cells
+    }
+  }
+  report "$hold_cells, limit $::env(HOLD_CELL_LIMIT)"
+  if {$hold_cells > $::env(HOLD_CELL_LIMIT)} {
+    fail "$hold_cells hold cells, limit $::env(HOLD_CELL_LIMIT)"
+  }
+}
+
 if {$failures} {
   puts "check_top: $failures failures on $::env(CHECK_ODB)"
   exit 1

@@ -22,7 +22,7 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x64.lef $(XCOR_TILE_VIEWS)/xcor_tile.lef
 export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 export SYNTH_BLACKBOXES = xcor_tile
-export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_hierarchy.tcl
 
 # libraries
 # LVT is the base flavour and gives the flops and clock buffers; SLVT is open to synthesis and repair
@@ -43,6 +43,8 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# arithmetic flattened into its parent, so that the constants at its ports propagate
+export XCOR_FLATTEN_LEAVES = xcor_solver/xcor_shift_round xcor_vis_acc/xcor_prefix_adder xcor_cordic/xcor_prefix_adder
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
@@ -67,7 +69,8 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
 # clock tree and repair
-export HOLD_SLACK_MARGIN = 10
+# as the ECO's hold margin (flow/top/eco.tcl)
+export HOLD_SLACK_MARGIN = 7
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 # with obstruction awareness the builder put the trunk, its delay buffers and dummy loads on the north

@@ -208,15 +208,9 @@ repair_design -verbose
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -setup -setup_margin 20 -verbose
 
-# flat timing of the first routed top read hold into tile 6 26 ps worse than the tile's Liberty view
-# does, with 220 ps of slew at the tile's clock pin, so paths into the tiles are repaired against 30 ps
-# more hold uncertainty; the SDC written above keeps the constraints' own figure
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "xcor_tile"} {
-    set_clock_uncertainty -hold 38 [get_pins [$inst getName]/clk]
-  }
-}
-repair_timing -hold -hold_margin 20 -setup_margin 30 -verbose
+# hold margin: the release's least hold of 5 ps, and 2 ps for the tile's views, whose checks agree with
+# the tile's netlist within 0.9 ps at their slews and move 0.085 ps per ps of clock slew at the tile's pin
+repair_timing -hold -hold_margin 7 -setup_margin 30 -verbose
 
 # repair_design sizes by its own wire estimates, which this session lacks for routed nets, so each net
 # whose routed slew breaks the limit gets a buffer halfway between its driver and its loads
@@ -274,17 +268,56 @@ check_placement -verbose
 puts "eco.tcl: [llength $touched] cells new or resized"
 
 # nets on new, resized or moved cells lose their wires and are routed again
-set rerouted 0
+proc strip_wires {insts} {
+  set stripped 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+      }
+    }
+  }
+  return $stripped
+}
+puts "eco.tcl: [strip_wires $touched] nets rerouted"
+
+# pin access of an old cell changes when a new cell lands beside it, and the router stopped with
+# DRT-1231 on such pins whose nets kept their wires, so the nets of every old cell within two sites
+# of a new, resized or moved cell in the same row are routed again as well
+set reach [expr {2 * [[lindex [[$block getRows] 0] getSite] getWidth]}]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] $inst
+}
+set touched_names [dict create]
 foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  dict set touched_names [$inst getName] 1
+}
+set neighbours [dict create]
+foreach inst $touched {
+  set box [$inst getBBox]
+  if {![dict exists $row_cells [$box yMin]]} {
+    continue
+  }
+  set left [expr {[$box xMin] - $reach}]
+  set right [expr {[$box xMax] + $reach}]
+  foreach other [dict get $row_cells [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $left || [$other_box xMin] > $right} {
+      continue
+    }
+    if {![dict exists $touched_names [$other getName]]} {
+      dict set neighbours [$other getName] $other
     }
   }
 }
-puts "eco.tcl: $rerouted nets rerouted"
+puts "eco.tcl: [dict size $neighbours] cells beside them, [strip_wires [dict values $neighbours]] of their nets rerouted"
 global_route -end_incremental
 
 # the router can stop with DRT-1231 on pins beside new cells whose nets kept their wires; those nets

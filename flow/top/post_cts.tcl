@@ -218,6 +218,27 @@ while {$removed} {
 }
 estimate_parasitics -placement
 
+# tile clock pins
+# the tree builder drives the tiles from leaf buffers up to 144 um away, which gave 20 to 240 ps of slew
+# at their clock pins, while the tile's timing view takes its checks at one slew (view_slews.tcl), so
+# each tile gets a buffer of its own beside its clock pin
+set tile_clock_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xcor_tile"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  # just outside the tile, on the spine side where its pins are
+  set outward [expr {$y - [$box yMin] < [$box yMax] - $y ? -1.5 : 1.5}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $outward}]] \
+    -buffer_name tile_clock_[incr tile_clock_buffers]
+}
+puts "post_cts.tcl: $tile_clock_buffers tile clock pins buffered"
+
 # SRAMs join the register tree a little ahead of the registers, which their read path into the
 # accumulator needs more than their inputs do
 set sram_lead 40.0

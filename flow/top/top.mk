@@ -15,7 +15,7 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 # $(1) stage, $(2) input files, $(3) section after the stage's settings
 top_stamp = $(call stage_stamp,$(TOP_STAMPS)/$(1).sha,$(2),$(TOP_CONFIG),$(3))
 
-$(eval $(call top_stamp,synth,$(wildcard rtl/*.sv) flow/top/synth_blackbox.tcl flow/top/xcor_top.sdc,floorplan))
+$(eval $(call top_stamp,synth,$(wildcard rtl/*.sv) flow/top/synth_hierarchy.tcl flow/top/xcor_top.sdc,floorplan))
 $(eval $(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.v $(TILE_VIEWS)/xcor_tile.lef \
 	$(TILE_VIEWS)/xcor_tile_ss.lib $(TILE_VIEWS)/xcor_tile_ff.lib flow/tile/scan_swap.tcl \
 	$(addprefix flow/top/,geometry.tcl pre_floorplan.tcl floorplan.tcl pdn.tcl post_pdn.tcl layer_rc.tcl),placement))

@@ -56,6 +56,16 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# fanout
+# a BUFx4f reaches 160 ps at SS, half the 320 ps slew limit, at about 54 fF; at about 0.6 fF of pin and
+# 1 fF of wire for each sink that is 32 sinks, so repair splits a net there before slew binds
+set_max_fanout 32 [current_design]
+
+# slew
+# the library allows 320 ps at SS, and repair keeps 10 ps of it, so that the routed slews of the ECO's
+# new nets do not reach the limit
+set_max_transition 310 [current_design]
+
 # port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set compute_outside [at_mean_arrival clk]

@@ -6,13 +6,14 @@ build="${SOLVER_BUILD:-build/unit/solver}"
 threads="${SOLVER_THREADS:-4}"
 mkdir -p "$build"
 
-rtl=(rtl/xcor_pkg.sv rtl/xcor_prefix_adder.sv rtl/xcor_booth_mul.sv rtl/xcor_shift_round.sv
+rtl=(rtl/xcor_pkg.sv rtl/xcor_clock_gate.sv rtl/xcor_prefix_adder.sv rtl/xcor_booth_mul.sv rtl/xcor_shift_round.sv
      rtl/xcor_complex_mac.sv rtl/xcor_cordic.sv rtl/xcor_solver.sv)
+models=(tests/models/ICGx1_ASAP7_75t_L.sv)
 
 compile() {
     local top="$1"
     verilator --binary -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
-        -Mdir "$build/$top" -o "$top" "${rtl[@]}" "tests/unit/$top.sv" > "$build/$top.log" 2>&1 \
+        -Mdir "$build/$top" -o "$top" "${rtl[@]}" "${models[@]}" "tests/unit/$top.sv" > "$build/$top.log" 2>&1 \
         || { cat "$build/$top.log"; echo "FAIL compile $top"; exit 1; }
 }
 

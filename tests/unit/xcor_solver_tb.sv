@@ -16,6 +16,7 @@ module xcor_solver_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic start = 1'b0;
   logic [3:0] exponent = '0;
   logic [31:0] flags = '0;
@@ -36,6 +37,7 @@ module xcor_solver_tb;
   xcor_solver dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(start),
     .exponent(exponent),
     .flags(flags),

@@ -21,8 +21,7 @@ and registers in [doc/interface.rst](doc/interface.rst), its hand-off in
 
 Clean sign-off run 2 (`make signoff` on a clean clone of commit 7fe4298, recorded in
 [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)) gave SIGNOFF PASS at `xcor_tile`
-and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit,
-tagged v1.0.
+and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit.
 
 ## Targets and results
 
@@ -68,10 +67,11 @@ every level. Only `SIGNOFF PASS` from `signoff` is signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: everything that CI runs |
-| `make signoff` | both levels from synthesis to GDS, the ECO included, `signoff run --record` on each, every own script and `make views` (`flow/signoff.sh`; about 4.5 hours at eight threads) |
+| `make signoff` | both levels from synthesis to GDS, the ECO included, `signoff run` on each, every own script and `make views` (`flow/signoff.sh`; about 4.5 hours at eight threads). The `record` check compares the run with runs/signoff.csv, and `make signoff RECORD=1` writes that file anew |
 | `make views` | the hand-off views of both levels from their final databases, each read back by the tool that consumes it |
 | `make tile-place`, `make tile-final` | the tile through placement, or to GDS |
 | `make tile-views TILE_VIEW_STAGE=6_final` | the tile's abstract LEF and SS, TT and FF Liberty models, one corner a session |
+| `make tile-view-check` | the tile's SS and FF models against its signed-off netlist and SPEF, port by port |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top by stage |
 | `make top-eco` | the two ECO rounds on the routed top (`flow/top/eco.tcl`); the second, eco2, is the top's final database |
 | `make top-checks`, `make tile-checks`, `make tile-bitslice-check` | the floorplan, layer, Vt and bit-slice targets |
@@ -98,19 +98,36 @@ the scan shift simulation (`tests/scan`), the four-state reset check (`tests/xst
 flat timing across the hierarchy (`flow/flat_timing.tcl`), the tile's floorplan and scan
 targets (`flow/check_floorplan.tcl`), the top's floorplan and layer targets
 (`flow/top/check_top.tcl`), the SLVT share (`flow/vt_count.tcl`), the bit-slice sites
-(`flow/check_bitslice.tcl`), the read-back of the views (`flow/views`), and the unit
-benches of the solver and the visibility accumulator (`tests/unit`).
+(`flow/check_bitslice.tcl`), the read-back of the views (`flow/views`), the tile's timing
+models against its netlist (`flow/tile/view_check.tcl`), the top's hold cells
+(`flow/top/check_top.tcl`), and the unit benches of the solver and the visibility
+accumulator (`tests/unit`).
 
-## Release
+The `rtl` check of the tile notes that 149 of its 8,600 compare points
+(`u_cell_0.product_imag[4]` and other product bits of the cells' multipliers) rest on
+64 random runs of 20,000 cycles and are not proved. A tile sign-off run with
+`patience = 16` left the same 149 points (`--only rtl`, 121 s), so the configuration
+sets no patience, and these points stand on the random runs.
 
-Release 1.0 is commit 7fe4298, tagged v1.0. Its clean `make signoff` (clean run 2)
-passed at both levels with every own script, and `signoff run --release` then gave
-SIGNOFF PASS on both levels on that run's databases. The same run built the hand-off
-views with `make views` and read each one back. A checkout of the tag rebuilds the
-signed-off tile and top databases, the tile's abstract and SS and FF models, and the
-bit-slice placement script with `make signoff`.
+## Releases
 
-The margins of the release are thin at the top: setup +2.4 ps at SS, hold +5.7 ps at SS,
+| release | commit | clean run record |
+|---|---|---|
+| 1.0 | 7fe4298 | [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst), clean sign-off run 2 |
+
+Release 1.0's clean `make signoff` (clean run 2) passed at both levels with every own
+script, and `signoff run --release` then gave SIGNOFF PASS on both levels on that run's
+databases. The same run built the hand-off views with `make views` and read each one back.
+Release 1.0 rebuilds from its commit in a clone with the repository's history:
+
+    git checkout 7fe4298
+    make signoff
+
+This remakes the signed-off tile and top databases, the tile's abstract, its SS and FF
+models and the bit-slice placement script, and the hand-off views. At that commit
+`make signoff` also writes runs/signoff.csv anew.
+
+The margins of release 1.0 are thin at the top: setup +2.4 ps at SS, hold +5.7 ps at SS,
 port skew 44.1 ps against 47.05 ps, the worst slew 0.5 ps under its limit and IR on
 VSS 0.02 points under its share. The routed top does not repeat exactly from run to run,
 because its global route already differed from clean run 1's at the same thread count.
