@@ -25,6 +25,7 @@ top route 3 eco2   GDS, ECO     +24.3 ps  0 ps      -4.9 ps   0         0      6
 top route 4 base   GDS          +22.6 ps  0 ps      +0.3 ps   0         --     --          signoff-clean-2.rst
 top route 4 eco1   GDS, ECO     -46.5 ps  -187 ps   -4.4 ps   0         --     --          signoff-clean-2.rst
 top route 4 eco2   GDS, ECO     +2.4 ps   0 ps      +5.7 ps   0         0      6,408       signoff-clean-2.rst
+tile route 3       GDS          +46.4 ps  0 ps      +10.9 ps  0         0      3,160       tile-route-3.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.
