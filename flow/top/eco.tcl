@@ -286,7 +286,7 @@ puts "eco.tcl: [strip_wires $touched] nets rerouted"
 # pin access of an old cell changes when a new cell lands beside it, and the router stopped with
 # DRT-1231 on such pins whose nets kept their wires, so the nets of every old cell within two sites
 # of a new, resized or moved cell in the same row are routed again as well
-set reach [expr {2 * [[lindex [[$block getRows] 0] getSite] getWidth]}]
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 set row_cells [dict create]
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} {
