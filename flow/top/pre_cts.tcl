@@ -1,3 +1,8 @@
+# the tree builder clustered the sinks of one net differently in two builds of the same placement at
+# eight threads (u_regport/port_clock in top route 6 and clean sign-off run 3), so the clock tree stage
+# runs in one thread
+set_thread_count 1
+
 # the tree builder would put the SRAMs on the macro tree with the tiles, clocked far earlier than the
 # flops that they exchange data with, so their clock pins leave the net here and join the register
 # tree in post_cts.tcl
@@ -39,11 +44,12 @@ proc port_registers {ports direction} {
       }
       set clock [[$inst findITerm CLK] getNet]
       if {$clock ne "NULL" && [$clock getName] eq "clk"} {
-        lappend cells $inst
+        dict set cells [$inst getName] $inst
       }
     }
   }
-  lsort -unique $cells
+  # sorted by name, since a list of the database's handles sorts by memory address
+  lmap name [lsort [dict keys $cells]] {dict get $cells $name}
 }
 
 set port_groups [dict create \
