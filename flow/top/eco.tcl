@@ -285,8 +285,11 @@ puts "eco.tcl: [strip_wires $touched] nets rerouted"
 
 # pin access of an old cell changes when a new cell lands beside it, and the router stopped with
 # DRT-1231 on such pins whose nets kept their wires, so the nets of every old cell within two sites
-# of a new, resized or moved cell in the same row are routed again as well
-set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+# of a new, resized or moved cell in the same row or the rows above and below are routed again as
+# well (top route 6 stopped on a flop whose new hold cell lay in the row below)
+set site [[lindex [$block getRows] 0] getSite]
+set reach [expr {2 * [$site getWidth]}]
+set row_height [$site getHeight]
 set row_cells [dict create]
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} {
@@ -302,12 +305,15 @@ foreach inst $touched {
 set neighbours [dict create]
 foreach inst $touched {
   set box [$inst getBBox]
-  if {![dict exists $row_cells [$box yMin]]} {
-    continue
-  }
   set left [expr {[$box xMin] - $reach}]
   set right [expr {[$box xMax] + $reach}]
-  foreach other [dict get $row_cells [$box yMin]] {
+  set nearby {}
+  foreach row [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {[dict exists $row_cells $row]} {
+      lappend nearby {*}[dict get $row_cells $row]
+    }
+  }
+  foreach other $nearby {
     set other_box [$other getBBox]
     if {[$other_box xMax] < $left || [$other_box xMin] > $right} {
       continue
