@@ -607,6 +607,11 @@ The top's margins are small, and an integrator should know them.
 The top's own logic has 38,296 synthesized cells against a ceiling of 38,000, which
 does not change the outline.
 
+The tile's ``rtl`` check proves 8,451 of its 8,600 compare points. The other 149
+(``u_cell_0.product_imag[4]`` and further product bits of the cells' multipliers) rest
+on 64 random runs of 20,000 cycles without a difference, and a run with sixteen times
+the check's time-out left the same 149.
+
 Every figure on a path through an SRAM rests on the SRAM's typical-only model with
 10% derating, and every power and IR figure on the 3 mW counted for each SRAM, so
 both are estimates. The SRAM model has no layout, and the GDS holds it as an empty

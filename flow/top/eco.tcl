@@ -128,6 +128,10 @@ foreach bterm [$block getBTerms] {
   set port_net [odb::dbNet_create $block eco_port_$stem]
   $bterm disconnect
   $bterm connect $port_net
+  # the core's side of a net named after its port would take the port's name in the netlist
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename eco_core_$stem
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   # placed 3 um inside the core from its port, since a cell on the core's edge left the port net open
@@ -202,6 +206,66 @@ foreach net [$block getNets] {
 }
 puts "eco.tcl: $split_leaves clock leaf nets split, $removed_leaves leaf buffers left without a load removed"
 
+# clock nets over the slew limit
+# the tree builder gave one buffer 21 leaf buffers and post_cts.tcl an SRAM 89 um away on top of them,
+# 361 ps at SS in top route 6, so such a net is split along its longer side and the far half of its
+# loads gets a copy of its driver beside it, which keeps their arrival
+proc violating_nets {limit clock} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      if {([[sta::sta_to_db_net $net] getSigType] eq "CLOCK") == $clock} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# sign-off's extraction read up to 4.4 ps more slew than this session on the same nets (top route 6),
+# so nets are taken from 15 ps under the SDC's 310 ps
+set slew_search 295
+set clock_splits 0
+dict for {name net} [violating_nets $slew_search 1] {
+  set db_net [sta::sta_to_db_net $net]
+  set driver [driver_of $db_net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [input_loads $db_net]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap load $loads {lindex [location_um $load] 0}]
+  set ys [lmap load $loads {lindex [location_um $load] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  lassign [location_um $driver] driver_x driver_y
+  set keyed [lmap load $loads {list [expr {abs([lindex [location_um $load] $axis] - ($axis ? $driver_y : $driver_x))}] $load}]
+  set far [lrange [lsort -real -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] eco_clock_copy_[incr clock_splits]]
+  set copy_net [odb::dbNet_create $block eco_clock_copy_net_$clock_splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  lassign [[$driver getInst] getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach entry $far {
+    set load [lindex $entry 1]
+    $load disconnect
+    $load connect $copy_net
+  }
+  puts "eco.tcl: $name split, [llength $far] of [llength $loads] loads to [$copy getName]"
+}
+set_max_transition 310 [current_design]
+puts "eco.tcl: $clock_splits clock nets over [expr {$slew_search}] ps split"
+
 # slew, then setup and hold with the HB delay cells, as after the tree; the routed parasitics stay in
 # use, since estimates from the global routes read setup 49 ps better than sign-off on the worst path
 repair_design -verbose
@@ -213,17 +277,9 @@ repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 7 -setup_margin 30 -verbose
 
 # repair_design sizes by its own wire estimates, which this session lacks for routed nets, so each net
-# whose routed slew breaks the limit gets a buffer halfway between its driver and its loads
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set slew_nets [dict create]
-foreach line [split $slew_report "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    dict set slew_nets [get_full_name $net] $net
-  }
-}
+# whose routed slew comes near the limit gets a buffer halfway between its driver and its loads
+set slew_nets [violating_nets $slew_search 0]
+set_max_transition 310 [current_design]
 set slew_buffers 0
 dict for {name net} $slew_nets {
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
