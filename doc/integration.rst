@@ -574,10 +574,12 @@ read-back sessions of ``make views`` on the final database.
 Open items and estimates
 ------------------------
 
-Both levels are signed off. Clean sign-off run 2 gave SIGNOFF PASS at ``xcor_tile``
-(27 checks) and ``xcor_top`` (29 checks), ``signoff run --release`` passed on both,
-and flat timing across the hierarchy annotated every net and met timing at SS and FF
-(setup +4.2 ps and hold +8.6 ps at SS, hold +10.1 ps at FF).
+Release 1.0 is signed off at both levels, and the figures of these notes are its own
+unless a section says otherwise. The release 1.1 work on the main branch is not signed
+off, and its open items stand in ``signoff/pending``. Clean sign-off run 2 gave SIGNOFF
+PASS at ``xcor_tile`` (27 checks) and ``xcor_top`` (29 checks), ``signoff run
+--release`` passed on both, and flat timing across the hierarchy annotated every net and
+met timing at SS and FF (setup +4.2 ps and hold +8.6 ps at SS, hold +10.1 ps at FF).
 
 The top's margins are small, and an integrator should know them.
 

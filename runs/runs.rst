@@ -26,9 +26,15 @@ top route 4 base   GDS          +22.6 ps  0 ps      +0.3 ps   0         --     -
 top route 4 eco1   GDS, ECO     -46.5 ps  -187 ps   -4.4 ps   0         --     --          signoff-clean-2.rst
 top route 4 eco2   GDS, ECO     +2.4 ps   0 ps      +5.7 ps   0         0      6,408       signoff-clean-2.rst
 tile route 3       GDS          +46.4 ps  0 ps      +10.9 ps  0         0      3,160       tile-route-3.rst
+top route 5        clock tree   --        --        --        --        --     --          top-route-6.rst
+top route 6 base   GDS (f)      -2.3 ps   -2.3 ps   -12.1 ps  0         --     5,432       top-route-6.rst
+top route 6 eco1   ECO (f)      -33.7 ps  --        -4.3 ps   0         --     5,482       top-route-6.rst
+top route 6 eco2   GDS, ECO     +7.3 ps   0 ps      +3.2 ps   0         0      5,382       top-route-6.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.
+
+(f) from the flow's own report, not from ``signoff``.
 
 Top route 3 is the top of clean sign-off run 1 (``make signoff`` on a clean clone of
 88bb4f6); its base figures are the flow's own final report, and its eco2 has 145 open

@@ -23,6 +23,10 @@ Clean sign-off run 2 (`make signoff` on a clean clone of commit 7fe4298, recorde
 [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)) gave SIGNOFF PASS at `xcor_tile`
 and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit.
 
+The main branch now holds the work of release 1.1 (Releases, below), which is not
+signed off. Its latest build, top route 6, failed sign-off at the top, and its open
+items stand in signoff/pending.
+
 ## Targets and results
 
 Figures name the run that gave them. "clean run 2" is `make signoff` on a clean clone of
@@ -130,7 +134,43 @@ models and the bit-slice placement script, and the hand-off views. At that commi
 The margins of release 1.0 are thin at the top: setup +2.4 ps at SS, hold +5.7 ps at SS,
 port skew 44.1 ps against 47.05 ps, the worst slew 0.5 ps under its limit and IR on
 VSS 0.02 points under its share. The routed top does not repeat exactly from run to run,
-because its global route already differed from clean run 1's at the same thread count.
+because the clock tree stage gives different trees from the same placement at eight
+threads (runs/top-repeat.rst).
+
+### Release 1.1, not yet released
+
+Release 1.1 takes out logic that the function does not need and moves the hold repair
+to its cause, with the same function and the same targets (doc/design_review.rst, CG1
+to CG9; specification, Planned size). It has no release commit yet. Its sources were
+built twice: top route 6 (runs/top-route-6.rst) and clean sign-off run 3, a clean
+`make signoff RECORD=1` of commit 4c8d5a5 that was still running when this was
+written. Both share an ECO fault that commit 92c655a mends, so the release needs a new
+clean run of the head commit. The figures below are top route 6's first ECO pass.
+
+| figure | release 1.0 (clean run 2) | target of release 1.1 | top route 6 |
+|---|---|---|---|
+| `synth_cells`, top | 38,296 | at most 34,000 | 32,446 |
+| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,382.3 |
+| top's own placed cells | 45,651 | at most 38,000 | 35,666 |
+| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,415 |
+| `power_mw`, TT, workload | 233.6 | at most 230 | not measured, the final netlist fails the workload |
+| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +7.3 ps / not measured |
+| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | +3.2 ps at FF / +0.1 ps at FF |
+| port-register skew | 44.1 ps | at most 42 ps | 69.7 ps |
+| static IR drop, top | 1.98% | at most 1.90% | not measured |
+| worst slew at SS | 0.5 ps under 320 ps | at least 10 ps under | 51 ps over 310 ps, on a clock net |
+| die area | 98,332.9 um2 | at most 98,400 um2 | 97,203.3 um2 |
+
+The numeric targets are goals in signoff/xcor_top.toml, the slew target is the SDC's
+310 ps limit (`set_max_transition`), and the hold-cell and flat-timing targets are held by
+`make top-checks` and `make flat-timing`. Every miss in the table is listed with its cause
+in signoff/pending. Most come from one ECO fault: the port buffer on `scan_out[0]` left
+the core's net with the port's name, which made the exported netlist loop through the
+port and broke every gate-level run of the final netlist, and with it power, IR, flat
+timing and the `gain_data[31]` comparisons. The tile's timing views now agree with its
+netlist within 0.9 ps (`make tile-view-check`), which let the ECO repair hold with a
+7 ps margin. The clock tree stage runs in one thread from commit 8b0c889, after these
+builds, because it was the first step where two builds of the same sources differed.
 
 ## RTL freeze
 
