@@ -78,7 +78,7 @@ clock-pin slew at TT              under 60 ps       60 ps             84.3 ps
 die area                          98,332.9 um2      98,400 um2        97,203.3 um2
 SLVT share                        16.0%             25%               15.5%
 coverage, lines and branches      98.9%, 98.4%      90%               98.9%, 98.4%
-mutants                           30 of 30, 20/20   26 of 30, 14/20   passed
+mutants                           30 of 30, 20/20   26 of 30, 14/20   30 of 30, 20/20
 ================================  ================  ================  ================
 
 Commit 92c655a renames the core's side of a buffered port, splits a clock net near the
