@@ -219,7 +219,8 @@ proc violating_nets {limit clock} {
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       set net [get_nets -of_objects [get_pins $pin_name]]
-      if {([[sta::sta_to_db_net $net] getSigType] eq "CLOCK") == $clock} {
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net ne "NULL" && ([$db_net getSigType] eq "CLOCK") == $clock} {
         dict set nets [get_full_name $net] $net
       }
     }
@@ -233,6 +234,9 @@ set slew_search 295
 set clock_splits 0
 dict for {name net} [violating_nets $slew_search 1] {
   set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL"} {
+    continue
+  }
   set driver [driver_of $db_net]
   if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
@@ -248,8 +252,10 @@ dict for {name net} [violating_nets $slew_search 1] {
   lassign [location_um $driver] driver_x driver_y
   set keyed [lmap load $loads {list [expr {abs([lindex [location_um $load] $axis] - ($axis ? $driver_y : $driver_x))}] $load}]
   set far [lrange [lsort -real -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
-  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] eco_clock_copy_[incr clock_splits]]
-  set copy_net [odb::dbNet_create $block eco_clock_copy_net_$clock_splits]
+  # names carry the round, since a copy that still breaks the limit is split again in the next one
+  set copy_name eco_clock_copy_$::env(FLOW_VARIANT)_[incr clock_splits]
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $copy_name]
+  set copy_net [odb::dbNet_create $block ${copy_name}_net]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[[$driver getInst] findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
