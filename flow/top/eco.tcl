@@ -206,11 +206,8 @@ foreach net [$block getNets] {
 }
 puts "eco.tcl: $split_leaves clock leaf nets split, $removed_leaves leaf buffers left without a load removed"
 
-# clock nets over the slew limit
-# the tree builder gave one buffer 21 leaf buffers and post_cts.tcl an SRAM 89 um away on top of them,
-# 361 ps at SS in top route 6, so such a net is split along its longer side and the far half of its
-# loads gets a copy of its driver beside it, which keeps their arrival
-proc violating_nets {limit clock} {
+# signal nets over a slew limit
+proc violating_nets {limit} {
   set_max_transition $limit [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -220,7 +217,7 @@ proc violating_nets {limit clock} {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       set net [get_nets -of_objects [get_pins $pin_name]]
       set db_net [sta::sta_to_db_net $net]
-      if {$db_net ne "NULL" && ([$db_net getSigType] eq "CLOCK") == $clock} {
+      if {$db_net ne "NULL" && [$db_net getSigType] ne "CLOCK"} {
         dict set nets [get_full_name $net] $net
       }
     }
@@ -231,46 +228,6 @@ proc violating_nets {limit clock} {
 # sign-off's extraction read up to 4.4 ps more slew than this session on the same nets (top route 6),
 # so nets are taken from 15 ps under the SDC's 310 ps
 set slew_search 295
-set clock_splits 0
-dict for {name net} [violating_nets $slew_search 1] {
-  set db_net [sta::sta_to_db_net $net]
-  if {$db_net eq "NULL"} {
-    continue
-  }
-  set driver [driver_of $db_net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set loads [input_loads $db_net]
-  if {[llength $loads] < 2} {
-    continue
-  }
-  set xs [lmap load $loads {lindex [location_um $load] 0}]
-  set ys [lmap load $loads {lindex [location_um $load] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  lassign [location_um $driver] driver_x driver_y
-  set keyed [lmap load $loads {list [expr {abs([lindex [location_um $load] $axis] - ($axis ? $driver_y : $driver_x))}] $load}]
-  set far [lrange [lsort -real -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
-  # names carry the round, since a copy that still breaks the limit is split again in the next one
-  set copy_name eco_clock_copy_$::env(FLOW_VARIANT)_[incr clock_splits]
-  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $copy_name]
-  set copy_net [odb::dbNet_create $block ${copy_name}_net]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  lassign [[$driver getInst] getLocation] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  foreach entry $far {
-    set load [lindex $entry 1]
-    $load disconnect
-    $load connect $copy_net
-  }
-  puts "eco.tcl: $name split, [llength $far] of [llength $loads] loads to [$copy getName]"
-}
-set_max_transition 310 [current_design]
-puts "eco.tcl: $clock_splits clock nets over [expr {$slew_search}] ps split"
 
 # slew, then setup and hold with the HB delay cells, as after the tree; the routed parasitics stay in
 # use, since estimates from the global routes read setup 49 ps better than sign-off on the worst path
@@ -284,7 +241,7 @@ repair_timing -hold -hold_margin 7 -setup_margin 30 -verbose
 
 # repair_design sizes by its own wire estimates, which this session lacks for routed nets, so each net
 # whose routed slew comes near the limit gets a buffer halfway between its driver and its loads
-set slew_nets [violating_nets $slew_search 0]
+set slew_nets [violating_nets $slew_search]
 set_max_transition 310 [current_design]
 set slew_buffers 0
 dict for {name net} $slew_nets {

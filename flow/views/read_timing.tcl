@@ -42,7 +42,7 @@ proc plain_sdc {path} {
     set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing set_max_transition
     set_max_capacitance set_max_fanout group_path set_logic_zero set_logic_one set_sense set_data_check
     set_clock_gating_check set_min_pulse_width set_operating_conditions set_wire_load_mode}
-  set object_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins all_inputs
+  set object_commands {current_design get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins all_inputs
     all_outputs all_clocks all_registers list}
   set file [open $path]
   set lines [split [read $file] \n]
