@@ -31,10 +31,14 @@ proc chain_successor {net} {
   return ""
 }
 
-# the pin or port that carries a chain's last flop out to scan_out
+# the pin or port that carries a chain's last flop out to scan_out; the walk back through buffers
+# moves that point only while a buffer feeds nothing else, because repair had put the port behind a
+# buffer that also fed gain_data[31]'s output inverter, and moving that buffer gave gain_data[31] the
+# new last flop's value (top route 6)
 proc chain_tail {bterm} {
   set net [$bterm getNet]
   set load $bterm
+  set movable 1
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -47,8 +51,13 @@ proc chain_tail {bterm} {
     if {![is_buffer $inst]} {
       error "scan_restitch.tcl: [$bterm getName] is driven by [$inst getName]"
     }
-    set load [$inst findITerm A]
-    set net [$load getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      set movable 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$movable} {
+      set load [$inst findITerm A]
+    }
   }
 }
 
