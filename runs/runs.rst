@@ -30,6 +30,8 @@ top route 5        clock tree   --        --        --        --        --     -
 top route 6 base   GDS (f)      -2.3 ps   -2.3 ps   -12.1 ps  0         --     5,432       top-route-6.rst
 top route 6 eco1   ECO (f)      -33.7 ps  --        -4.3 ps   0         --     5,482       top-route-6.rst
 top route 6 eco2   GDS, ECO     +7.3 ps   0 ps      +3.2 ps   0         0      5,382       top-route-6.rst
+clean run 3 eco2   GDS, ECO     +10.8 ps  0 ps      +6.6 ps   0         0      5,385       signoff-clean-3.rst
+top route 6 eco2b  GDS, ECO     -41.5 ps  --        -27.5 ps  0         --     --          top-route-6.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.

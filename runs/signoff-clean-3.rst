@@ -21,8 +21,10 @@ The top gave SIGNOFF FAIL with 20 checks passed and failed on ``gatesim``, ``equ
 ``rtl``, ``structure``, ``power``, ``ir``, ``clocks``, ``electrical`` and ``goals``.
 These are the failures of top route 6 (runs/top-route-6.rst), with the same causes. The
 ECO's port buffer left the core's side of ``scan_out[0]`` with the port's name, so the
-exported netlist loops through the port and every gate-level run of the final netlist,
-power and IR fail with it. ``clknet_4_13_0_clk_regs`` reaches 359.6 ps at SS. The tail
+exported netlist loops through the port. The scan restitch moved a repair buffer that
+also fed ``gain_data[31]``'s output inverter to the new end of chain 0, so
+``gain_data[31]`` differs, and every gate-level run of the final netlist, power and IR
+fail with it. ``clknet_4_13_0_clk_regs`` reaches 359.6 ps at SS. The tail
 of chain 0, ``u_solver/result_ring[850]``, is 70.5 ps from the mean at SS, and 13 clock
 pins behind the ECO's leaf split reach 82.4 ps at TT. Both ECO rounds routed on their
 first attempt.
@@ -31,8 +33,10 @@ first attempt.
 unmeasured, 2 nets of the top not fully annotated), with hold +29.4 ps at SS and
 +3.2 ps at FF. ``make check-tests`` failed because the flat timing script's good case
 met those 2 nets. ``make views`` failed on a plain-SDC read-back of the tile's view,
-which rejected ``set_max_fanout 32.000 [current_design]``; the read-back accepts
-``current_design`` since commit 6bda7a6.
+which rejected ``set_max_fanout 32.000 [current_design]``. The read-back accepts
+``current_design`` since commit 6bda7a6, and ``make views`` repeated on this run's
+build with that script passed all eight of the tile's timing, layout and GDS sessions
+and failed the top's timing session on the loop.
 
 ==============================  ==================  ============  ==================
 figure                          release 1.0         target 1.1    clean run 3

@@ -39,14 +39,19 @@ nets of 420 cells in the same row. The router still stopped once on DRT-1231 at
 Sign-off of the first ECO pass
 ------------------------------
 
-The command failed on five checks. Three come from one fault of the ECO: the port buffer
-that it puts on ``scan_out[0]`` left the core's side of the net with the name
-``scan_out[0]``, so the exported netlist drove that port twice and looped it through the
-buffer (``structure``), and ``gain_data[31]``, which the solver reads from the same
-result ring flop, differed from the synthesized netlist and the RTL (``equiv``,
-``rtl``) and broke the solve in every gate-level run of the final netlist
-(``gatesim``: gains of solve 1 differ in 16 to 19 dishes). The database itself holds
-two nets. The netlists of synthesis passed every run.
+The command failed on these checks. Two faults are behind most of them. First, the
+port buffer that the ECO puts on ``scan_out[0]`` left the core's side of the net with
+the name ``scan_out[0]``, so the exported netlist drove that port twice and looped it
+through the buffer (``structure``). Second, ``flow/top/scan_restitch.tcl`` moved the
+end of chain 0 from ``u_solver/gain_data[31]`` to ``u_solver/result_ring[850]`` by
+moving ``wire6587``, a repair buffer that also fed ``gain_data[31]``'s output inverter,
+so ``gain_data[31]`` took the ring flop's value. That made ``gain_data[31]`` differ from
+the synthesized netlist and the RTL (``equiv``, ``rtl``) and broke the solve in every
+gate-level run of the final netlist (``gatesim``: gains of solve 1 differ in 16 to 19
+dishes). All 12 runs of the synthesized netlist passed. The first fault was found first
+and taken for the cause of all of them. The second pass below, with the name fixed,
+still failed ``equiv`` on ``gain_data[31]``, and a trace of the net through the stages
+found the restitch (commit b46c301).
 
 ``electrical`` failed on slew: ``clknet_4_13_0_clk_regs`` reached 361 ps at SS (limit
 310 ps), because its BUFx24 drives 21 leaf buffers and SRAM 3, 89 um away, and two nets
@@ -81,6 +86,22 @@ coverage, lines and branches      98.9%, 98.4%      90%               98.9%, 98.
 mutants                           30 of 30, 20/20   26 of 30, 14/20   30 of 30, 20/20
 ================================  ================  ================  ================
 
-Commit 92c655a renames the core's side of a buffered port, splits a clock net near the
-slew limit with a copy of its driver beside it, and searches slew from 295 ps. A second
-ECO pass on the same routed base (eco1b and eco2b) runs it.
+Second ECO pass
+---------------
+
+Commit 92c655a renamed the core's side of a buffered port, searched slew from 295 ps,
+and split a clock net near the limit with a copy of its driver beside it. A second ECO
+pass on the same routed base ran it (eco1b and eco2b, the second after a fix of the
+copy's name in 5418455), and ``signoff run -j 8`` judged it with its own output folder.
+Both rounds routed on their first attempt with the rows above and below in the
+neighbour rule (1,837 cells and 3,150 nets in eco1b). ``make top-checks`` counted 1,489
+hold cells.
+
+The netlist now has ``eco_core_scan_out_0`` for the core's side, and ``structure``
+passed but for its pending row. ``equiv`` still found ``gain_data[31]`` unequal, which
+led to the restitch fault above. The split of ``clknet_4_13_0_clk_regs`` left one pin
+over the slew limit (``place5556/A``, 314.3 ps), but it moved the leaves' arrival:
+the flow read setup -34.6 ps and hold -36.3 ps after eco1b, and sign-off found setup
+-41.5 ps at SS (``u_regport/access_addr[1]`` to ``u_solver/gain_word[30]``) and hold
+-27.5 ps at FF (``u_solver/result_ring[533]`` to ``result_ring[501]``). The split was
+taken out again in 6bda7a6, and the clock net's slew stays open.

@@ -139,13 +139,14 @@ threads (runs/top-repeat.rst).
 
 ### Release 1.1, not yet released
 
-Release 1.1 takes out logic that the function does not need and moves the hold repair
-to its cause, with the same function and the same targets (doc/design_review.rst, CG1
-to CG9; specification, Planned size). It has no release commit yet. Its sources were
-built twice: top route 6 (runs/top-route-6.rst) and clean sign-off run 3, a clean
-`make signoff RECORD=1` of commit 4c8d5a5 that was still running when this was
-written. Both share an ECO fault that commit 92c655a mends, so the release needs a new
-clean run of the head commit. The figures below are top route 6's first ECO pass.
+Release 1.1 takes out logic that the function does not need and moves the hold repair to
+its cause, with the same function and the same targets (doc/design_review.rst, CG1 to
+CG9; specification, Planned size). It has no release commit yet. Its sources were built
+twice: top route 6 (runs/top-route-6.rst) and clean sign-off run 3, a clean `make
+signoff RECORD=1` of commit 4c8d5a5 (runs/signoff-clean-3.rst). Both failed sign-off at
+the top on the same faults, which later commits mend, so the release needs a new clean
+run of the head commit. The figures below are top route 6's first ECO pass; clean run
+3's are in runs/signoff-clean-3.rst (setup +10.8 ps, hold +6.6 ps, port skew 70.5 ps).
 
 | figure | release 1.0 (clean run 2) | target of release 1.1 | top route 6 |
 |---|---|---|---|
@@ -164,10 +165,12 @@ clean run of the head commit. The figures below are top route 6's first ECO pass
 The numeric targets are goals in signoff/xcor_top.toml, the slew target is the SDC's
 310 ps limit (`set_max_transition`), and the hold-cell and flat-timing targets are held by
 `make top-checks` and `make flat-timing`. Every miss in the table is listed with its cause
-in signoff/pending. Most come from one ECO fault: the port buffer on `scan_out[0]` left
-the core's net with the port's name, which made the exported netlist loop through the
-port and broke every gate-level run of the final netlist, and with it power, IR, flat
-timing and the `gain_data[31]` comparisons. The tile's timing views now agree with its
+in signoff/pending. Most come from two faults of the layout scripts. The ECO's port
+buffer on `scan_out[0]` left the core's net with the port's name, which made the exported
+netlist loop through the port. The scan restitch moved a repair buffer that fed both
+`scan_out[0]` and `gain_data[31]`'s output inverter to the new end of chain 0, which broke
+`gain_data[31]` and every gate-level run of the final netlist, and with it power, IR and
+flat timing. Both are mended (92c655a, b46c301), but no full build has run with both. The tile's timing views now agree with its
 netlist within 0.9 ps (`make tile-view-check`), which let the ECO repair hold with a
 7 ps margin. The clock tree stage runs in one thread from commit 8b0c889, after these
 builds, because it was the first step where two builds of the same sources differed.
