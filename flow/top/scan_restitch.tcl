@@ -31,14 +31,9 @@ proc chain_successor {net} {
   return ""
 }
 
-# the pin or port that carries a chain's last flop out to scan_out; the walk back through buffers
-# moves that point only while a buffer feeds nothing else, because repair had put the port behind a
-# buffer that also fed gain_data[31]'s output inverter, and moving that buffer gave gain_data[31] the
-# new last flop's value (top route 6)
+# the flop that drives scan_out, through buffers
 proc chain_tail {bterm} {
   set net [$bterm getNet]
-  set load $bterm
-  set movable 1
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -46,18 +41,12 @@ proc chain_tail {bterm} {
     }
     set inst [$driver getInst]
     if {[is_scan_flop $inst]} {
-      return [list $load $inst]
+      return $inst
     }
     if {![is_buffer $inst]} {
       error "scan_restitch.tcl: [$bterm getName] is driven by [$inst getName]"
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
-      set movable 0
-    }
     set net [[$inst findITerm A] getNet]
-    if {$movable} {
-      set load [$inst findITerm A]
-    }
   }
 }
 
@@ -72,11 +61,11 @@ proc chain_members {block chain} {
     }
   }
   set head [[[lindex $members 0] findITerm SI] getNet]
-  lassign [chain_tail [$block findBTerm "scan_out\[$chain\]"]] tail_load last
+  set last [chain_tail [$block findBTerm "scan_out\[$chain\]"]]
   if {$last ne [lindex $members end]} {
     error "scan_restitch.tcl: chain $chain ends on [$last getName], traced to [[lindex $members end] getName]"
   }
-  return [list $head $tail_load $members]
+  return [list $head $members]
 }
 
 proc location {inst} {
@@ -109,11 +98,20 @@ proc walk_group {insts x y} {
 }
 
 proc restitch {block chain strip_width} {
-  lassign [chain_members $block $chain] head tail_load members
+  lassign [chain_members $block $chain] head members
+
+  # the chain's last flop stays last and keeps its path to scan_out, since it is a port register of
+  # scan_out on a port tree (u_solver/gain_data[31] and u_regport/reg_rdata[11]); in clean sign-off run 3
+  # a flop from the inner tree put there was 70 ps off the port registers' mean, and moving the port
+  # left its old net, which also fed gain_data[31], under the port's name
+  set tail [lindex $members end]
+  if {[string match *sync_stage1* [$tail getName]]} {
+    error "scan_restitch.tcl: chain $chain ends on the synchronizer stage [$tail getName]"
+  }
 
   # leaf nets with their mean late arrival and centroid
   set groups [dict create]
-  foreach flop $members {
+  foreach flop [lrange $members 0 end-1] {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
   set keyed {}
@@ -136,11 +134,9 @@ proc restitch {block chain strip_width} {
     lappend order {*}$walked
     lassign [location [lindex $walked end]] x y
   }
-  while {[string match *sync_stage1* [[lindex $order end] getName]]} {
-    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
-  }
+  lappend order $tail
 
-  # rewire: scan_in's net to the first SI, each QN to the next SI, the last QN to scan_out's load
+  # rewire: scan_in's net to the first SI, and each QN to the next SI
   set net $head
   foreach flop $order {
     set pin [$flop findITerm SI]
@@ -148,8 +144,6 @@ proc restitch {block chain strip_width} {
     $pin connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  $tail_load disconnect
-  $tail_load connect $net
   puts [format "scan_restitch.tcl: chain %d, %d flops on %d leaf nets" $chain [llength $order] [llength $keyed]]
 }
 
