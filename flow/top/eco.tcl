@@ -146,65 +146,10 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
-# clock leaf nets that the tree stretched along the spine (one spans 160 um, with 95 ps of slew at
-# TT against 60) get a buffer for their far sinks
 proc location_um {iterm} {
   lassign [$iterm getAvgXY] found x y
   list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
 }
-
-proc is_register {inst} {
-  regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]
-}
-
-set split_leaves 0
-set removed_leaves 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [driver_of $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [location_um $driver] driver_x driver_y
-  set far {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load [input_loads $net] {
-    if {![is_register [$load getInst]]} {
-      continue
-    }
-    lassign [location_um $load] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 60.0} {
-      lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-  }
-  if {[llength $far]} {
-    set count [llength $far]
-    set name eco_leaf_[incr split_leaves]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far \
-      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name $name
-
-    # the new buffer hangs beside the leaf buffer, not below it, so its registers keep their arrival
-    set split [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
-    set split [$split findITerm A]
-    $split disconnect
-    $split connect [[[$driver getInst] findITerm A] getNet]
-
-    # a leaf buffer whose loads were all far is left driving nothing, and its net has no wire that
-    # extraction could annotate, so it goes
-    if {![llength [input_loads $net]] && ![llength [$net getBTerms]]} {
-      puts "eco.tcl: [[$driver getInst] getName] drives nothing after the split and is removed"
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $net
-      incr removed_leaves
-    }
-  }
-}
-puts "eco.tcl: $split_leaves clock leaf nets split, $removed_leaves leaf buffers left without a load removed"
 
 # signal nets over a slew limit
 proc violating_nets {limit} {

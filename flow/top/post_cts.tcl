@@ -104,21 +104,26 @@ foreach inst [$block getInsts] {
 set leaf_target [mean $leaf_arrivals]
 # taps inside the tree only, since a leaf hung on a net of registers, tiles or SRAMs would move their
 # arrival too
-set near_taps {}
-foreach tap [tree_taps] {
-  set inner 1
-  foreach iterm [[lindex $tap 0] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-      if {[$inst isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
-        set inner 0
+proc inner_taps {} {
+  set found {}
+  foreach tap [tree_taps] {
+    set inner 1
+    foreach iterm [[lindex $tap 0] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        if {[$inst isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
+          set inner 0
+        }
       }
     }
+    if {$inner} {
+      lappend found $tap
+    }
   }
-  if {$inner} {
-    lappend near_taps $tap
-  }
+  return $found
 }
+
+set near_taps [inner_taps]
 set tap_use [dict create]
 dict for {leaf arrivals} $register_leaves {
   set inst [$block findInst $leaf]
@@ -239,14 +244,145 @@ foreach inst [$block getInsts] {
 }
 puts "post_cts.tcl: $tile_clock_buffers tile clock pins buffered"
 
-# SRAMs join the register tree a little ahead of the registers, which their read path into the
-# accumulator needs more than their inputs do
+# SRAM clock pins
+# each SRAM gets a buffer of its own beside its clock pin, because one tap that drove 21 leaf buffers
+# and SRAM 3, 89 um away, reached 359.6 ps of slew at SS in clean sign-off run 3; the buffer joins the
+# register tree a little ahead of the registers, which the SRAMs' read path into the accumulator needs
+# more than their inputs do
 set sram_lead 40.0
-set taps [tree_taps]
+set sram_clock_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach pin $::sram_clock_pins {
-  set net [join_tree $pin [expr {$register_arrival - $sram_lead}] $taps]
-  puts "post_cts.tcl: [[$pin getInst] getName] clocked from [$net getName]"
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set box [$sram getBBox]
+  set outward [expr {$x - [$box xMin] < [$box xMax] - $x ? -1.5 : 1.5}]
+  set name sram_clock_[incr sram_clock_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set edge [expr {$outward < 0 ? [$box xMin] : [$box xMax]}]
+  $buffer setLocation [expr {int($edge + $outward * $dbu) - ($outward < 0 ? [[$buffer getMaster] getWidth] : 0)}] $y
+  $buffer setPlacementStatus PLACED
+
+  # the tap is chosen again on the arrival that the SRAM pin gets, because the wire estimate of
+  # join_tree put SRAM 0 50 ps ahead of its target on the first try; within 60 um SRAM 0 found no tap
+  # later than 46 ps ahead of its target (top route 7 trial), so the reach is 100 um
+  set target [expr {$register_arrival - $sram_lead}]
+  set tap_target $target
+  set taps {}
+  foreach tap [tree_taps] {
+    if {![llength [lmap iterm [[lindex $tap 0] getITerms] {expr {[[$iterm getInst] isBlock] ? 1 : [continue]}}]]} {
+      lappend taps $tap
+    }
+  }
+  set best ""
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set net [join_tree [$buffer findITerm A] $tap_target $taps 100.0]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+    if {$best eq "" || abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+    }
+    set tap_target [expr {$tap_target + $target - $arrival}]
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  puts [format "post_cts.tcl: %s clocked through %s from %s, %.1f ps off its target" [$sram getName] $name \
+    [$best getName] $best_error]
 }
+estimate_parasitics -placement
+
+# leaf span
+# a BUFx24 leaf whose registers all lay within 45 um of it gave at most 33 ps of clock slew at TT in
+# clean sign-off run 3 (clknet_leaf_115_clk_regs, 22 registers up to 44.8 um away, 30.3 ps), while one
+# whose 13 registers spread over 90 um gave 82.4 ps, so registers farther than 45 um from their leaf
+# buffer move to new leaf buffers, one for each group no wider than 40 um, against a target of 55 ps
+set leaf_reach 45.0
+set group_width 40.0
+set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set split_leaves 0
+set near_taps [inner_taps]
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst || ![string match SDFH* [[$sink getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > $leaf_reach} {
+      lappend far [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set leaf_arrival [late_arrival $inst A]
+  set groups {}
+  set group {}
+  foreach item [lsort -real -index 1 $far] {
+    if {[llength $group] && [lindex $item 1] - [lindex $group 0 1] > $group_width} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $item
+  }
+  lappend groups $group
+  foreach group $groups {
+    set name leaf_split_[incr split_leaves]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set split_net [odb::dbNet_create $block $name]
+    $split_net setSigType CLOCK
+    [$buffer findITerm Y] connect $split_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      lassign $item iterm x y
+      $iterm disconnect
+      $iterm connect $split_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    $buffer setLocation [expr {int($sum_x / $count * $dbu)}] [expr {int($sum_y / $count * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    # a leaf of the free tree joins the tap nearest its leaf buffer's arrival; one behind a clock gate
+    # or port buffer hangs beside its leaf buffer, on the same net
+    if {![ungated_clk $input_net] ||
+        [catch {join_tree [$buffer findITerm A] $leaf_arrival $near_taps 60.0} tap]} {
+      [$buffer findITerm A] connect $input_net
+      set tap $input_net
+    }
+    puts [format "post_cts.tcl: %d registers of %s moved to %s on %s" $count [$net getName] $name [$tap getName]]
+  }
+}
+puts "post_cts.tcl: $split_leaves leaf buffers added for far registers"
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 &&
+      ![llength [$net getBTerms]]} {
+    puts "post_cts.tcl: [$inst getName] drives nothing after the split and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+estimate_parasitics -placement
 
 source $::env(XCOR_ROOT)/flow/top/scan_restitch.tcl
 
