@@ -300,13 +300,18 @@ the head, holds the true word, and word 31, the tail, takes the inverted new gai
 the inverted head. Each turn keeps this rule, so it holds whatever the number of
 turns and across the swap. The encoding is internal and changes no port.
 
-The result store is a third ring of 32 x 32 bits. It turns every cycle, so that only
-its tail word needs a load select. Word k holds dish (k + m) mod 32, where m counts
-cycles modulo 32. The gains leave when m is 0, so that dish d is loaded into the tail
-in the cycle where m is d. The output therefore waits up to 32 cycles after the last
-iteration. The result store uses the same alternating polarity as the working
-rings. A register read of dish d takes word (d - m) mod 32, inverted when that word
-number is odd, and a word not loaded since reset reads (32767, 0).
+The result store is a third ring of 32 x 32 bits, clocked through its own clock gate
+(``u_result_gate``). The gate is open only in the 32 cycles in which the gains leave.
+In each of them the ring turns once and its tail takes the leaving gain, so the tail
+has no load select and the store is not clocked between solves. A counter m counts
+the turns modulo 32. It advances only in those cycles and is cleared by reset, and
+every output is exactly 32 turns, so m is 0 whenever an output starts and dish d is
+loaded into the tail in the cycle where m is d. Word k holds dish (k + m) mod 32. The
+output does not wait for the store. Dish 0 is loaded in the second cycle after the
+working rings last swap roles, and ``gain_valid`` rises in the cycle after that. The
+result store uses the same alternating polarity as the working rings. A register read
+of dish d takes word (d - m) mod 32, inverted when that word number is odd, and a
+word not loaded since reset reads (32767, 0).
 
 Phasor
 ~~~~~~
@@ -347,9 +352,9 @@ magnitude let x hold the vectoring gain (see Sizes and margins).
 Gain output and result store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the last iteration and the alignment of the result store, the 32 gains leave
-on ``gain_valid`` and ``gain_data`` in 32 consecutive cycles, dish 0 first, as
-{imag[15:0], real[15:0]}. Each word is loaded into the result store as it leaves.
+After the last iteration the 32 gains leave on ``gain_valid`` and ``gain_data`` in 32
+consecutive cycles, dish 0 first, as {imag[15:0], real[15:0]}. Each word is loaded
+into the result store as it leaves, and the store is clocked only in those cycles.
 Gain register reads are served from the result store, so they return the last
 completed solve.
 
@@ -417,16 +422,17 @@ Units
 Planned size
 ~~~~~~~~~~~~
 
-The planned size of each unit is its cell count in the synthesis of tile route 2
-and top route 2, at BANKS = 3. The solver's rows and the top's total are from the
+The planned size of each unit is its cell count in the synthesis of tile route 2 and
+top route 2, at BANKS = 3. The solver's rows and the top's total are from the
 synthesis after the working gain rings were given clock gates and the three rings
 alternating polarity (``make top-synth NUM_CORES=2``), which changed only the
-solver's own logic. Both levels are synthesized
-hierarchically, so every module keeps its own cells, and the count below assigns
-each gate of a module to the registers or ports that its output reaches. Flops are ``DFFHQNx1_ASAP7_75t_L`` in
-synthesis, and the floorplan replaces them by ``SDFHx1_ASAP7_75t_L`` scan flops. The
-estimates are the figures that the design started from, 23,000 cells per tile and
-19,000 in the top's own logic, with the split by unit where one was made.
+solver's own logic, and before the result store was given its clock gate. Both levels
+are synthesized hierarchically, so every module keeps its own cells, and the count
+below assigns each gate of a module to the registers or ports that its output
+reaches. Flops are ``DFFHQNx1_ASAP7_75t_L`` in synthesis, and the floorplan replaces
+them by ``SDFHx1_ASAP7_75t_L`` scan flops. The estimates are the figures that the
+design started from, 23,000 cells per tile and 19,000 in the top's own logic, with
+the split by unit where one was made.
 
 .. list-table:: Planned size by unit
    :header-rows: 1
@@ -543,12 +549,13 @@ gates on the working rings removed the selects and the control buffers, though
 each ring bit then had an output inverter that the select had absorbed, and the top
 came to 35,730 cells with 5,770 inverters on flop outputs. Storing the three rings
 with alternating polarity removed the working rings' 1,984 output inverters and 698
-of the result store's, so the top's own logic is now 33,162 cells. The result
-store turns every cycle, has no hold select and keeps its clock. Its 32:1 read mux
-still needs a true or inverted bit from each ring flop, which leaves 294 output
-inverters. With four multipliers of 1,612 cells each the solver comes to 21,610
-against 8,000, while the tile came in under its estimate because its edge is an OR
-tree of 743 cells.
+of the result store's, so the top's own logic is now 33,162 cells. In that synthesis
+the result store still turned every cycle, and its 32:1 read mux needed a true or
+inverted bit from each ring flop, which left 294 output inverters. The store has
+since been given a clock gate of its own, which removes the tail's load select and
+stops the clock of its 1,024 flops between outputs. With four multipliers of 1,612
+cells each the solver comes to 21,610 against 8,000, while the tile came in under its
+estimate because its edge is an OR tree of 743 cells.
 
 The top's count includes 1,251 cells that the flow removes before placement. They
 are the 1,076 set bus buffers of the stops and logic whose outputs reach nothing or
@@ -719,9 +726,9 @@ the registers that no clock gate drives, and the following parts are hung from i
    * - accepted set
      - 256 behind ``u_ingest/u_set_gate``
      - the clock gate, hung from the tap that puts its registers at the target
-   * - working gain rings
-     - 1,024 behind each of ``u_solver/u_first_ring_gate`` and
-       ``u_solver/u_second_ring_gate``
+   * - gain rings and result store
+     - 1,024 behind each of ``u_solver/u_first_ring_gate``,
+       ``u_solver/u_second_ring_gate`` and ``u_solver/u_result_gate``
      - the same
    * - other clock gates and the SRAMs
      - their own
@@ -1006,21 +1013,21 @@ An iteration is 32 x 32 = 1,024 read slots, 992 of them with a product, plus the
 cycles that the last product needs to reach the multiply-accumulate and the 23-cycle
 phasor. That is 1,054 cycles against a limit of 2,000, as the solver unit bench
 (``tests/unit/run_solver.sh``) shows without stalls. The top bench's workload run
-(test=workload) reports ``FIGURE iteration_cycles 1059``. It measures from the
+(test=workload) reports ``FIGURE iteration_cycles 1058``. It measures from the
 acceptance of the last set of the final pass to the first ``gain_valid`` and divides
-by the 16 iterations, so the dump latency, the swap, the weight reads and the output
-alignment are charged to the iterations as well. Register traffic cannot stretch
+by the 16 iterations, so the dump latency, the swap and the weight reads are charged
+to the iterations as well. Register traffic cannot stretch
 this much. A register transfer needs four
 crossings, two of them into ``reg_clk`` at two or more periods each, so transfers are
 at least 20 ns (21 ``clk`` cycles) apart and cost the solver at most one cycle each,
 under 5%.
 
-A solve of I iterations takes 32 weight reads, I x 1,054 cycles, up to 32 cycles of
-alignment and 32 cycles of output. The solver unit bench measured 16,957 and 16,960
-cycles for its two solves of 16 iterations without stalls, which is 5,654 sets at one
-set per 3 cycles, so with sets back to back such a solve completes before the next
-swap when L x N is at least about 5,700 sets. At the 2,000-cycle limit it needs
-10,700 sets, and an integration of 16 full-length dumps is 32,768 sets.
+A solve of I iterations takes 32 weight reads, I x 1,054 cycles and 32 cycles of
+output. The solver unit bench measured 16,931 cycles for each of its two solves of 16
+iterations without stalls, which is 5,644 sets at one set per 3 cycles, so with sets
+back to back such a solve completes before the next swap when L x N is at least about
+5,700 sets. At the 2,000-cycle limit it needs 10,700 sets, and an integration of 16
+full-length dumps is 32,768 sets.
 
 IR drop
 ~~~~~~~
@@ -1143,7 +1150,7 @@ figures in the last column name the run or test that made them.
    * - mean cycles per solver iteration (``FIGURE iteration_cycles``)
      - 2,000
      - 1,054
-     - 1,059 (top bench test=workload)
+     - 1,058 (top bench test=workload)
    * - scripted registers off their site by more than 1 um
      - 0
      -

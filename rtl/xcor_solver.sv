@@ -124,9 +124,7 @@ module xcor_solver
           end
         end
         ALIGN: begin
-          if (result_phase == LAST_DISH) begin
-            phase <= OUTPUT;
-          end
+          phase <= OUTPUT;
         end
         OUTPUT: begin
           if (result_phase == LAST_DISH) begin
@@ -432,18 +430,26 @@ module xcor_solver
     end
   end
 
-  // result store, a ring that turns every cycle so that it needs no hold path. word k holds
-  // dish k + result_phase, and the output waits for result_phase 0 so that dish d enters the
-  // tail in the cycle where result_phase is d. odd words are stored inverted, as in the
-  // working rings.
+  // result store, a ring that turns only while the gains leave. word k holds dish
+  // k + result_phase, and every output is exactly 32 turns, so result_phase is 0 when the gains
+  // start and dish d enters the tail in the cycle where result_phase is d. odd words are stored
+  // inverted, as in the working rings.
   logic [DISHES-1:0][31:0] result_ring;
   logic [DISHES-1:0]       result_loaded;
   logic                    result_load;
+  logic                    result_clock;
 
   assign result_load = phase == OUTPUT;
 
-  always_ff @(posedge clk) begin
-    result_ring <= ~{result_load ? ring_head : result_ring[0], result_ring[DISHES-1:1]};
+  xcor_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_load),
+    .scan_en(scan_en),
+    .gated_clk(result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_ring <= ~{ring_head, result_ring[DISHES-1:1]};
   end
 
   always_ff @(posedge clk) begin
@@ -451,11 +457,9 @@ module xcor_solver
       result_phase <= 5'd0;
       result_loaded <= '0;
     end
-    else begin
+    else if (result_load) begin
       result_phase <= result_phase + 5'd1;
-      if (result_load) begin
-        result_loaded[result_phase] <= 1'b1;
-      end
+      result_loaded[result_phase] <= 1'b1;
     end
   end
 
