@@ -9,7 +9,10 @@ which has no fix in this design. Clock gates on the solver's working gain rings
 changed the architecture after RTL freeze, and that change was reviewed the same
 way. CG1 is its reason, and CG2 to CG8 are the cases worked through the gated
 rings. CG9 stores the three rings with alternating polarity, and its row works the
-same cases through the new encoding.
+same cases through the new encoding. CG10 gates the result store as well, so that it
+turns only while the gains load, and its rows work the reads, resets, solves and
+scan through that gate. They were worked from the plan of the change before its RTL
+was read, and checked in simulations of copies of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +170,7 @@ same cases through the new encoding.
        0, 10 and 50% stalls), top bench runs test=workload and test=model_compare
    * - CG3
      - A register read in mid-solve. A gain read is served from the result store,
-       which is not gated, and never from the working rings. A visibility read
+       never from the working rings (CG10a and CG10b for the gated store). A visibility read
        takes the solver's SRAM slot and the sequencer pauses for that cycle, so the
        operands have a gap of one cycle, in which the old ring's gate stays closed
        where the hold select used to keep the ring.
@@ -264,3 +267,101 @@ same cases through the new encoding.
        four-state check (``make four-state``), the scan shift simulation
        (``tests/scan/run.sh``) at the next top layout, and hold at SS and FF in the
        next sign-off run of the top
+   * - CG10a
+     - A gain read during the load of the gated result store. The register port
+       samples the store in its decode cycle. In load cycle k, m is k and a read of
+       dish d takes word (d - k) mod 32, which is the new word for d < k and the old
+       word for d > k. With d = k the head is shifted out while g(d) enters the tail
+       at the same edge, so ``gain_word`` takes the whole old word, and a read one
+       cycle later returns the new one. Each turn keeps the polarity rule of CG9, so
+       the position's low bit still corrects the read. The interface's outcome (old
+       or new word, never a mix) holds.
+     - none
+     - None needed.
+     - solver unit bench (``make unit-test``), which checks ``gain_word`` at a random
+       dish in every cycle, so in the first and last cycle of every load. Top bench
+       run test=regs_under_traffic reaches a read inside a load only by chance.
+   * - CG10b
+     - A gain read between solves. The store does not turn outside a load and m
+       stays 0, so word d holds dish d, inverted when d is odd, or reads
+       (32767, 0) when dish d has not been loaded since reset.
+     - none
+     - None needed.
+     - solver unit bench, top bench runs test=workload, test=back_to_back,
+       test=config_writes, test=flags_floor, test=overrun and test=weight_stalls
+   * - CG10c
+     - Back-to-back solves. m wraps to 0 at the end of load cycle 31, and the gate
+       is closed from that cycle on, so the weight reads and iterations of the next
+       solve leave the store alone and its load starts again at m = 0. The top
+       cannot start a solve in the first IDLE cycle, because ``busy`` is still high
+       in it and the accumulator registers its start.
+     - none
+     - None needed.
+     - top bench run test=back_to_back. No run starts the solver in the first IDLE
+       cycle after a load (the unit bench starts in the second at the earliest).
+   * - CG10d
+     - ``rst_n`` in load cycle k (0, 15 or 31), then the next solve. In the first
+       reset cycle ``phase`` is still OUTPUT, so the store turns once more. At that
+       edge m and ``result_loaded`` clear and ``phase`` goes to IDLE. The store's
+       rotation then no longer matches m = 0, but every word reads (32767, 0)
+       through the cleared load bits, and the next load starts at m = 0 and
+       replaces all 32 words.
+     - none
+     - None, since m and ``result_loaded`` keep their reset on ``clk`` (CG10g).
+     - No committed run reaches it. An uncommitted copy of the unit bench with a
+       reset in load cycles 0, 1, 13, 30 and 31 passed on the gated RTL. The top bench's
+       test=reset_compute resets before its first solve completes.
+   * - CG10e
+     - ``reg_rst_n`` during the load. The solver has no input from the ``reg_clk``
+       domain. A gain read decoded in the load completes on the compute side with
+       the address held in ``access_addr`` and is dropped with the abandoned
+       transfer. The load and the store are not affected.
+     - none
+     - None needed.
+     - No run reaches it. test=reset_register resets around other transfers and
+       passed on the gated RTL.
+   * - CG10f
+     - Scan through the gated store. ``scan_en`` drives SE of ``u_result_gate``, so
+       the store is clocked in every shift cycle, and a shift keeps one inversion
+       per flop (CG9 case 4). m and ``result_loaded`` shift on the free clock. In a
+       capture cycle the gate opens only when the shifted-in ``phase`` decodes as
+       OUTPUT. Chain 0 ends on ``u_solver/gain_data[31]``, not on a store flop.
+     - none
+     - None needed.
+     - scan shift simulation (``make scan-top``) at the next top layout. Scan
+       capture is simulated by no run, because ``tests/scan`` holds ``scan_en``
+       high throughout.
+   * - CG10g
+     - m or the load bits moved behind the gate. Their synchronous reset would act
+       only while the gate is open. With the load bits there, gain reads after a
+       reset outside a load return the old gains where the interface gives
+       (32767, 0). With m there, m is never reset, and from a power-up value j the
+       first load sends only 32 - j words.
+     - serious
+     - ``result_phase`` and ``result_loaded`` stay on ``clk``, with the load as an
+       enable and the reset first.
+     - the load bits by the solver unit bench's mid-solve reset, m by the
+       gate-level runs of the sign-off command, which start from random values
+       and all ones (no RTL run starts m away from 0)
+   * - CG10h
+     - ALIGN left waiting for m = 31. m stays 0 outside a load, so the solver would
+       never leave ALIGN, no gains would leave and ``busy`` would stay high.
+     - serious
+     - ALIGN moves to OUTPUT in its first cycle. A solve ends up to 32 cycles
+       sooner, and the workload's iteration is 1,058 cycles.
+     - solver unit bench (time-out), the watchdog of every top bench run, and the
+       four-state check (fewer than 32 gain words)
+   * - CG10i
+     - The gate's enable and clocks. The enable (``phase == OUTPUT``) is decoded
+       from the phase register by one compare and held by the gate's latch through
+       the high phase, so decode glitches never reach the clock. The gate hangs
+       early by the insertion delay of its 1,024 flops, as CG6 gives for the ring
+       gates. Each store bit's D is its neighbour's QN on the same gated subtree
+       (CG7). The tail takes ``ring_head`` from the working rings' subtrees, and
+       the read goes from the store to ``gain_word`` on the free tree.
+     - minor
+     - None in the RTL. Hold repair after the clock tree covers these paths, and
+       ``flow/top/post_cts.tcl`` hangs the new gate as it hangs every ICG on
+       ``clk``.
+     - setup and hold at SS and FF in the next sign-off run of the top, and the
+       clock tree stage's log, which names the gate with its register count
