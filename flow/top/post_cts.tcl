@@ -268,31 +268,49 @@ foreach pin $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
 
   # the tap is chosen again on the arrival that the SRAM pin gets, because the wire estimate of
-  # join_tree put SRAM 0 50 ps ahead of its target on the first try; within 60 um SRAM 0 found no tap
-  # later than 46 ps ahead of its target (top route 7 trial), so the reach is 100 um
+  # join_tree put SRAM 0 50 ps ahead of its target on the first try; within 100 um SRAM 0 still found
+  # no tap later than 35 ps ahead (top route 7), so an SRAM that stays early gets up to two more
+  # buffers ahead of its own
   set target [expr {$register_arrival - $sram_lead}]
-  set tap_target $target
   set taps {}
   foreach tap [tree_taps] {
     if {![llength [lmap iterm [[lindex $tap 0] getITerms] {expr {[[$iterm getInst] isBlock] ? 1 : [continue]}}]]} {
       lappend taps $tap
     }
   }
-  set best ""
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set net [join_tree [$buffer findITerm A] $tap_target $taps 100.0]
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
-    if {$best eq "" || abs($arrival - $target) < $best_error} {
-      set best $net
-      set best_error [expr {abs($arrival - $target)}]
+  set stage $buffer
+  set stages 1
+  while {1} {
+    set tap_target $target
+    set best ""
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+      set net [join_tree [$stage findITerm A] $tap_target $taps 100.0]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+      if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+        set best $net
+        set best_arrival $arrival
+      }
+      set tap_target [expr {$tap_target + $target - $arrival}]
     }
-    set tap_target [expr {$tap_target + $target - $arrival}]
+    [$stage findITerm A] disconnect
+    [$stage findITerm A] connect $best
+    if {$best_arrival > $target - 10.0 || $stages == 3} {
+      break
+    }
+    set extra [odb::dbInst_create $block $buffer_master ${name}_[incr stages]]
+    set extra_net [odb::dbNet_create $block [$extra getName]]
+    $extra_net setSigType CLOCK
+    [$stage findITerm A] disconnect
+    [$stage findITerm A] connect $extra_net
+    [$extra findITerm Y] connect $extra_net
+    lassign [$stage getLocation] stage_x stage_y
+    $extra setLocation [expr {int($stage_x + $outward * 2 * [[$extra getMaster] getWidth])}] $stage_y
+    $extra setPlacementStatus PLACED
+    set stage $extra
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best
-  puts [format "post_cts.tcl: %s clocked through %s from %s, %.1f ps off its target" [$sram getName] $name \
-    [$best getName] $best_error]
+  puts [format "post_cts.tcl: %s clocked through %d buffers from %s, %.1f ps from its target" [$sram getName] \
+    $stages [$best getName] [expr {$best_arrival - $target}]]
 }
 estimate_parasitics -placement
 
