@@ -27,6 +27,7 @@ flat-timing:
 	    echo "flat timing, $$mode at $$corner: $$log"; \
 	    TOP_NETLIST="$(FLAT_TOP_NETLIST)" TILE_NETLIST="$(FLAT_TILE_NETLIST)" \
 	    TOP_SPEF="$(subst %,$$corner,$(FLAT_TOP_SPEF))" TILE_SPEF="$(subst %,$$corner,$(FLAT_TILE_SPEF))" \
+	    TOP_REFERENCE_SDC="$(FLAT_TOP_RUN)/timing/$$mode/$$corner/effective.sdc" \
 	    CORNER=$$corner MODE=$$mode FLOW_HOME="$(FLOW_HOME)" \
 	    SETUP_TARGET_PS=$(FLAT_SETUP_TARGET_PS) HOLD_TARGET_PS=$(FLAT_HOLD_TARGET_PS) \
 	      $(FLAT_STA) flow/flat_timing.tcl >$$log 2>&1 || status=1; \

@@ -224,8 +224,25 @@ if {[catch {
   puts "annotated nets: $annotated_total of $total ($open_outputs outputs drive no net)"
 
   # constraints
-  # the SDC propagates the clocks once the tree is built, and counts the port budgets from the mean clock arrival,
-  # which here takes in the tiles' registers too, so port slack differs from the top's own sign-off
+  # the SDC propagates the clocks once the tree is built, and counts the port budgets from the register nearest
+  # the mean clock arrival of the top's own registers, which the top's sign-off run names in its SDC of this
+  # mode and corner
+  if {![info exists env(TOP_REFERENCE_SDC)] || ![file readable $env(TOP_REFERENCE_SDC)]} {
+    fail "TOP_REFERENCE_SDC '[expr {[info exists env(TOP_REFERENCE_SDC)] ? $env(TOP_REFERENCE_SDC) : ""}]' can't be read"
+    finish
+  }
+  set stream [open $env(TOP_REFERENCE_SDC)]
+  set lines [read $stream]
+  close $stream
+  foreach clock {clk reg_clk} {
+    set pattern [format {set_input_delay [^\n]*-clock \[get_clocks \{%s\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+    if {![regexp $pattern $lines -> pin]} {
+      fail "TOP_REFERENCE_SDC names no reference pin of $clock"
+      finish
+    }
+    set ::port_reference($clock) $pin
+    puts "reference pin of $clock: $pin"
+  }
   set ::clock_tree_built 1
   set sdc [file join [file dirname [file normalize [info script]]] top xcor_top.sdc]
   if {![read_step "source $sdc" [list source $sdc]]} {

@@ -67,9 +67,16 @@ set_max_fanout 32 [current_design]
 set_max_transition 310 [current_design]
 
 # port budgets against the mean clock arrival at the registers
+# a flat netlist holds the tiles' registers too, which moved the mean 4.5 ps and the reference pin into a
+# tile at FF, so flat timing names the top's own reference pins in port_reference
 source /opt/signoff/sdc.tcl
-set compute_outside [at_mean_arrival clk]
-set register_outside [at_mean_arrival reg_clk]
+foreach {name clock} {compute_outside clk register_outside reg_clk} {
+  if {[info exists ::port_reference($clock)]} {
+    set $name [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  } else {
+    set $name [at_mean_arrival $clock]
+  }
+}
 
 # resets
 # rst_n and reg_rst_n are asynchronous at the pins and enter through two-flop synchronizers, so each is

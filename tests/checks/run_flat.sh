@@ -7,6 +7,7 @@ top_netlist="${TOP_NETLIST-build/signoff/xcor_top/layout/final.v}"
 top_spef="${TOP_SPEF-build/signoff/xcor_top/parasitics/SS.spef}"
 tile_netlist="${TILE_NETLIST-build/signoff/xcor_tile/layout/final.v}"
 tile_spef="${TILE_SPEF-build/signoff/xcor_tile/parasitics/SS.spef}"
+top_reference="${TOP_REFERENCE_SDC-build/signoff/xcor_top/timing/func/SS/effective.sdc}"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -16,6 +17,7 @@ flat() {
     local name=$1
     shift
     env TOP_NETLIST="$top_netlist" TOP_SPEF="$top_spef" TILE_NETLIST="$tile_netlist" TILE_SPEF="$tile_spef" \
+        TOP_REFERENCE_SDC="$top_reference" \
         CORNER=SS MODE=func "$@" sta -no_init -no_splash -threads 2 -exit flow/flat_timing.tcl >"$work/$name.log" 2>&1
     status=$?
     log="$work/$name.log"
@@ -42,6 +44,17 @@ elif ! grep -q "^fail: TILE_SPEF '.*absent.spef' can't be read" "$log"; then
     judge missing "no failure names the missing file"
 else
     judge missing ok
+fi
+
+# an SDC of the top's sign-off run without reference pins fails before any timing
+grep -v -- '-reference_pin' "$top_reference" >"$work/unreferenced.sdc" 2>/dev/null
+flat unreferenced TOP_REFERENCE_SDC="$work/unreferenced.sdc"
+if [ $status -eq 0 ] || [ "$(tail -n 1 "$log")" != "FLAT FAIL" ]; then
+    judge unreferenced "the session did not fail"
+elif ! grep -q "^fail: TOP_REFERENCE_SDC names no reference pin of clk" "$log"; then
+    judge unreferenced "no failure names the missing reference pin"
+else
+    judge unreferenced ok
 fi
 
 # a SPEF cut off halfway fails on the first tile that reads it
