@@ -87,3 +87,11 @@ $(eval $(call top_eco_round,eco1,eco2))
 
 .PHONY: top-eco
 top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
+
+.PHONY: store-power
+
+# power by instance of the result store, the solver and the top at TT, on the synthesized netlist over one
+# solve of the workload; a measurement without clock tree or parasitics
+store-power:
+	bash flow/top/workload_vcd.sh . $(TOP_RESULTS)/1_2_yosys.v
+	bash flow/top/store_power.sh . build/power/sim/workload.vcd
