@@ -138,9 +138,29 @@ dict for {leaf arrivals} $register_leaves {
     continue
   }
   set leaf_delay [expr {[mean $arrivals] - [late_arrival $inst A]}]
+  set old_net [[$inst findITerm A] getNet]
   set net [join_tree [$inst findITerm A] [expr {$leaf_target - $leaf_delay}] $near_taps 60.0]
-  puts [format "post_cts.tcl: %s (%.0f um from its driver, %.1f ps off the mean) clocked from %s" $leaf \
-    $distance [expr {[mean $arrivals] - $leaf_target}] [$net getName]]
+
+  # the leaf keeps its old driver where no tap within reach brings it nearer the mean: in top route 7
+  # the taps near four east-end leaves were trunk nets, which put their registers 200 ps early
+  estimate_parasitics -placement
+  set now {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend now [late_arrival [$iterm getInst] CLK]
+    }
+  }
+  set before [expr {[mean $arrivals] - $leaf_target}]
+  set after [expr {[mean $now] - $leaf_target}]
+  if {abs($after) >= abs($before)} {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $old_net
+    puts [format "post_cts.tcl: %s (%.0f um from its driver, %.1f ps off the mean) kept, %.1f ps off from %s" \
+      $leaf $distance $before $after [$net getName]]
+    continue
+  }
+  puts [format "post_cts.tcl: %s (%.0f um from its driver, %.1f ps off the mean) clocked from %s, %.1f ps off" \
+    $leaf $distance $before [$net getName] $after]
   # a tap takes three such leaves at most, so that its own arrival stays near the estimate
   dict incr tap_use [$net getName]
   if {[dict get $tap_use [$net getName]] >= 3} {
