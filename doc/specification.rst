@@ -730,9 +730,14 @@ the registers that no clock gate drives, and the following parts are hung from i
      - 1,024 behind each of ``u_solver/u_first_ring_gate``,
        ``u_solver/u_second_ring_gate`` and ``u_solver/u_result_gate``
      - the same
-   * - other clock gates and the SRAMs
+   * - other clock gates
      - their own
-     - the same, the SRAMs 40 ps ahead of the target for their read path
+     - the same
+   * - SRAMs
+     - none
+     - a BUFx12 beside each SRAM's clock pin, hung from the tap within 100 um that
+       puts the pin 40 ps ahead of the target for the read path, with up to two more
+       buffers ahead of it where every tap is too early
    * - tiles
      - inside the tiles
      - the macro tree, balanced by the builder against the tiles' insertion delay,
@@ -741,6 +746,16 @@ the registers that no clock gate drives, and the following parts are hung from i
 A register leaf that the builder hangs more than 100 um from its driver is hung again
 from a tap of the tree within 60 um, because the builder reaches such leaves through
 long-wire repeaters. The figures are recorded in ``runs/`` (top clock tree 3).
+
+The builder also stretches some leaves along the spine, up to 135 um. A BUFx24 leaf
+whose registers all lay within 45 um of it gave at most 33 ps of clock slew at TT
+(clknet_leaf_115_clk_regs in clean sign-off run 3: 22 registers up to 44.8 um away,
+30.3 ps), against a limit of 60 ps, while a buffer whose 13 registers spread over
+90 um gave 82.4 ps. Every register more than 45 um from its leaf buffer therefore moves
+to a new BUFx24 leaf, one for each group of such registers no wider than 40 um. A leaf
+of the free tree is hung from the tap nearest its old leaf buffer's arrival, and one
+behind a clock gate or port buffer beside its old leaf buffer. Until clean sign-off run
+3 the ECO split such leaves after routing, which moved their arrival without repair.
 
 The builder clusters the tiles' clock pins in groups of up to four and drives each
 group from one buffer, up to 144 um from a pin, which gave slews of 20 to 241 ps at

@@ -141,39 +141,41 @@ threads (runs/top-repeat.rst).
 
 Release 1.1 takes out logic that the function does not need and moves the hold repair to
 its cause, with the same function and the same targets (doc/design_review.rst, CG1 to
-CG9; specification, Planned size). It has no release commit yet. Its sources were built
-twice: top route 6 (runs/top-route-6.rst) and clean sign-off run 3, a clean `make
-signoff RECORD=1` of commit 4c8d5a5 (runs/signoff-clean-3.rst). Both failed sign-off at
-the top on the same faults, which later commits mend, so the release needs a new clean
-run of the head commit. The figures below are top route 6's first ECO pass; clean run
-3's are in runs/signoff-clean-3.rst (setup +10.8 ps, hold +6.6 ps, port skew 70.5 ps).
+CG10; specification, Planned size). It has no release commit yet. Its sources were last
+signed off in the first build of top route 7 (runs/top-route-7.rst), commit b878b60 from
+the clock tree on, which failed at the top. The faults behind its misses are mended in
+later commits: the scan restitch keeps each chain's last flop and its path to
+`scan_out` (e0d88f4), the clock tree stage gives the SRAMs their own clock buffers and
+splits leaves whose registers lie far from their buffer, so that the ECO edits no clock
+net (8da1699, 34e051a), and the result store is clock gated (ff10b2f). A second build with
+all of them stopped in global routing on congestion after hold repair, whose cause, an
+unchecked re-hang of far leaves onto trunk nets, is mended too. No routed build has
+run with all the fixes, so the release needs a new build and then a clean run of the
+head commit. The figures below are those of the first build.
 
-| figure | release 1.0 (clean run 2) | target of release 1.1 | top route 6 |
+| figure | release 1.0 (clean run 2) | target of release 1.1 | top route 7, first build |
 |---|---|---|---|
-| `synth_cells`, top | 38,296 | at most 34,000 | 32,446 |
-| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,382.3 |
-| top's own placed cells | 45,651 | at most 38,000 | 35,666 |
-| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,415 |
+| `synth_cells`, top | 38,296 | at most 34,000 | 32,446 (32,637 with the gated store) |
+| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,353.4 |
+| top's own placed cells | 45,651 | at most 38,000 | 35,304 |
+| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,226 |
 | `power_mw`, TT, workload | 233.6 | at most 230 | not measured, the final netlist fails the workload |
-| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +7.3 ps / not measured |
-| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | +3.2 ps at FF / +0.1 ps at FF |
-| port-register skew | 44.1 ps | at most 42 ps | 69.7 ps |
+| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +6.2 / +6.2 ps |
+| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | -9.7 / -9.7 ps at FF |
+| port-register skew | 44.1 ps | at most 42 ps | 35.4 ps |
 | static IR drop, top | 1.98% | at most 1.90% | not measured |
-| worst slew at SS | 0.5 ps under 320 ps | at least 10 ps under | 51 ps over 310 ps, on a clock net |
+| worst slew at SS | 0.5 ps under 320 ps | at least 10 ps under | 19.4 ps under 310 ps |
 | die area | 98,332.9 um2 | at most 98,400 um2 | 97,203.3 um2 |
 
 The numeric targets are goals in signoff/xcor_top.toml, the slew target is the SDC's
 310 ps limit (`set_max_transition`), and the hold-cell and flat-timing targets are held by
 `make top-checks` and `make flat-timing`. Every miss in the table is listed with its cause
-in signoff/pending. Most come from two faults of the layout scripts. The ECO's port
-buffer on `scan_out[0]` left the core's net with the port's name, which made the exported
-netlist loop through the port. The scan restitch moved a repair buffer that fed both
-`scan_out[0]` and `gain_data[31]`'s output inverter to the new end of chain 0, which broke
-`gain_data[31]` and every gate-level run of the final netlist, and with it power, IR and
-flat timing. Both are mended (92c655a, b46c301), but no full build has run with both. The tile's timing views now agree with its
-netlist within 0.9 ps (`make tile-view-check`), which let the ECO repair hold with a
-7 ps margin. The clock tree stage runs in one thread from commit 8b0c889, after these
-builds, because it was the first step where two builds of the same sources differed.
+in signoff/pending. On the synthesized netlist at TT, `make store-power` gives the result
+store 2.76 mW before its clock gate and 0.018 mW after, and the top without the tiles
+33.4 and 30.5 mW (estimates without clock tree or parasitics). Flat timing now counts the
+port budgets from the reference pins of the top's own sign-off run, and equals it on the
+first build. The tile's timing views agree with its netlist within 0.9 ps
+(`make tile-view-check`), and the clock tree stage runs in one thread.
 
 ## RTL freeze
 
