@@ -101,9 +101,26 @@ then needed hold buffers. The re-hang now keeps a leaf's old driver unless the n
 brings its registers nearer the mean. Setup after repair at global route was -61.2 ps
 at ``u_vis_acc/g_sram[5]`` ``ce_in``, which still has to be read on the next build.
 
+Second build from its clock tree (7c)
+-------------------------------------
+
+With that fix (6fea0d3) the clock tree stage kept the old drivers of the four leaves,
+whose best taps would have put them 175 to 214 ps early::
+
+    post_cts.tcl: clkbuf_leaf_61_clk_regs (139 um from its driver, 58.9 ps off the mean) kept, -213.6 ps off from delaynet_2
+
+Global routing then finished without overflow, with 35,229 cells. The flow's repair
+left setup at -26.4 ps on ``u_vis_acc/g_sram[4]`` ``ce_in`` and met hold with its 7 ps
+margin, and ``make top-checks`` on that database counted 959 hold cells (limit 1,500).
+The SRAM inputs are the worst setup paths in both runs of the second build, in which
+each SRAM is clocked within a few ps of its 40 ps lead. In the first build they were
+not among the worst paths, and its SRAMs' arrival was not measured, so whether the lead
+itself is too large is still open. Detailed routing of this database was started after this
+record was written.
+
 What was not run
 ----------------
 
-The second build has no routed database, so there is no sign-off, flat timing, scan
-shift, power or IR figure of the release 1.1 sources with all fixes. Power and IR of
+The second build has no signed-off routed database, so there is no sign-off, flat
+timing, scan shift, power or IR figure of the release 1.1 sources with all fixes. Power and IR of
 the first build were not measured, because its final netlist failed the workload.
