@@ -279,7 +279,8 @@ foreach pin $::sram_clock_pins {
   set outward [expr {$x - [$box xMin] < [$box xMax] - $x ? -1.5 : 1.5}]
   set name sram_clock_[incr sram_clock_buffers]
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  # a net never takes an instance's name, which Verilog and the SPEF name map share (top route 7c)
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
@@ -319,7 +320,7 @@ foreach pin $::sram_clock_pins {
       break
     }
     set extra [odb::dbInst_create $block $buffer_master ${name}_[incr stages]]
-    set extra_net [odb::dbNet_create $block [$extra getName]]
+    set extra_net [odb::dbNet_create $block [$extra getName]_net]
     $extra_net setSigType CLOCK
     [$stage findITerm A] disconnect
     [$stage findITerm A] connect $extra_net
@@ -341,6 +342,28 @@ estimate_parasitics -placement
 # buffer move to new leaf buffers, one for each group no wider than 40 um, against a target of 55 ps
 set leaf_reach 45.0
 set group_width 40.0
+
+# the port groups keep their own trees, whose skew the port budgets need more than the leaf span: in
+# top route 7c a split put u_ingest/in_ready 61 ps from the mean, while in its first build, unsplit, no
+# port register came near the slew limit
+proc on_port_tree {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match port_clock_*_buffer [$inst getName]]} {
+      return 1
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set split_leaves 0
 set near_taps [inner_taps]
@@ -352,16 +375,28 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
     continue
   }
+  if {[on_port_tree $net]} {
+    continue
+  }
   lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
-  set far {}
+  set sinks {}
   foreach iterm [$net getITerms] {
     set sink [$iterm getInst]
     if {$sink eq $inst || ![string match SDFH* [[$sink getMaster] getName]]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    if {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > $leaf_reach} {
-      lappend far [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
+  }
+  # the farthest registers also go where the builder gave a leaf more than the SDC's fanout of 32
+  # (33 on clkbuf_leaf_5_u_ingest/set_clock in top route 7c)
+  set far {}
+  set kept [llength [$net getITerms]]
+  foreach item [lsort -real -decreasing -index 3 $sinks] {
+    if {[lindex $item 3] > $leaf_reach || $kept > 33} {
+      lappend far [lrange $item 0 2]
+      incr kept -1
     }
   }
   if {![llength $far]} {
@@ -382,7 +417,7 @@ foreach inst [$block getInsts] {
   foreach group $groups {
     set name leaf_split_[incr split_leaves]
     set buffer [odb::dbInst_create $block $leaf_master $name]
-    set split_net [odb::dbNet_create $block $name]
+    set split_net [odb::dbNet_create $block ${name}_net]
     $split_net setSigType CLOCK
     [$buffer findITerm Y] connect $split_net
     set sum_x 0.0
