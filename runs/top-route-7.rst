@@ -113,10 +113,50 @@ Global routing then finished without overflow, with 35,229 cells. The flow's rep
 left setup at -26.4 ps on ``u_vis_acc/g_sram[4]`` ``ce_in`` and met hold with its 7 ps
 margin, and ``make top-checks`` on that database counted 959 hold cells (limit 1,500).
 The SRAM inputs are the worst setup paths in both runs of the second build, in which
+each The SRAM inputs are the worst setup paths in both runs of the second build, in which
 each SRAM is clocked within a few ps of its 40 ps lead. In the first build they were
 not among the worst paths, and its SRAMs' arrival was not measured, so whether the lead
-itself is too large is still open. Detailed routing of this database was started after this
-record was written.
+itself is too large is still open.
+
+Sign-off of 7c's routed base
+----------------------------
+
+7c routed with no violation, and its routed base, before any ECO round, was signed off
+with a copy of signoff/xcor_top.toml that names the base database (``signoff run -j 6
+--out /var/cache/xcor/so-route7c``, not committed). SIGNOFF FAIL, with 17 checks
+passed. The clock tree stage's changes did what they were for:
+
+=====================================  ===============================  ======================
+figure                                 before                           7c routed base
+=====================================  ===============================  ======================
+worst clock-pin slew at TT             89.6 ps (first build)            32.8 ps
+SRAM clock-net slew at SS              359.6 ps (clean run 3)           under 310 ps (*)
+hold cells (``make top-checks``)       1,226 (first build)              959 at global route
+placed cells                           35,304 (first build)             35,229
+``cell_area_um2``                      5,353.4 (first build)            5,318.6
+=====================================  ===============================  ======================
+
+(*) no clock pin or clock net is among the 179 pins over the 310 ps limit at SS, all of
+which are signal pins before the ECO, the worst 400.8 ps at ``scan_en`` loads.
+
+Three new faults showed. Each buffer that the clock tree stage added had a net of the
+same name, which Verilog does not allow, so every check that reads the netlist stopped
+(``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``power``, ``ir``), and
+the SPEF name map held both, which left 14 nets without parasitics::
+
+    ERROR: Cannot add cell `\leaf_split_1' because a signal with the same name was already created at final.v:1197
+
+The ingest port group's three registers had been split off their two leaves, which put
+``u_ingest/in_ready`` 61.4 ps from the mean at SS (limit 47.05 ps), and the builder gave
+``clkbuf_leaf_5_u_ingest/set_clock`` 33 registers against the fanout limit of 32. Commit
+344bac8 names the new nets apart, leaves the port groups' trees alone and splits a leaf
+of more than 32 registers. A clock tree run on the first build's placement with that
+commit put the SRAMs 1.9 to 12.1 ps from their target and split 6 leaves, none on a port
+tree. The base's setup (-7.4 ps at SRAM 4's ``ce_in``), hold (-7.8 ps at FF), 179 scan
+enable pins over the slew limit and the unbuffered ``scan_out[1]`` are the ECO rounds'
+work. Those rounds were still running when the session ended.
+
+
 
 What was not run
 ----------------

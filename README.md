@@ -149,9 +149,13 @@ later commits: the scan restitch keeps each chain's last flop and its path to
 splits leaves whose registers lie far from their buffer, so that the ECO edits no clock
 net (8da1699, 34e051a), and the result store is clock gated (ff10b2f). A second build with
 all of them stopped in global routing on congestion after hold repair, whose cause, an
-unchecked re-hang of far leaves onto trunk nets, is mended too. No routed build has
-run with all the fixes, so the release needs a new build and then a clean run of the
-head commit. The figures below are those of the first build.
+unchecked re-hang of far leaves onto trunk nets, is mended too. Built again from its
+clock tree, it routed without violations, and a sign-off of its routed base before the
+ECO read 32.8 ps of worst clock-pin slew at TT (first build 89.6 ps). That run also found
+three faults of the new clock tree code (nets named like their buffers, a split port
+tree and a leaf of 33 registers), which commit 344bac8 mends. No build has run to
+sign-off with all the fixes, so the release needs a new build and then a clean run of
+the head commit. The figures below are those of the first build.
 
 | figure | release 1.0 (clean run 2) | target of release 1.1 | top route 7, first build |
 |---|---|---|---|
