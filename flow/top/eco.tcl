@@ -3,14 +3,36 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set source $::env(ECO_SOURCE)
 set base $::env(RESULTS_DIR)/../$source
-load_design ../$source/6_final.odb ../$source/6_final.sdc
-set_propagated_clock [all_clocks]
+
+# the port budgets count from a reference pin, the register nearest the mean clock arrival, which the
+# SDC chooses when it is read; the flow read it in the clock tree stage on placement estimates and kept
+# that pin, u_solver/result_ring[675] in top route 8, which in its first ECO round arrived at 565.0 ps
+# at SS, 59 ps before the routed mean of 624.3 ps, so that the ECO repaired the ports' hold against
+# another pin than sign-off's, whose reference is the register nearest the mean at each corner; the
+# database is therefore loaded without constraints, and the SDC is read once the routed parasitics are in
+file mkdir $::env(RESULTS_DIR)
+set unconstrained $::env(RESULTS_DIR)/6_0_eco_unconstrained.sdc
+set stub [open $unconstrained w]
+puts $stub "# empty: eco.tcl reads the project's SDC after the routed parasitics"
+close $stub
+load_design ../$source/6_final.odb [file tail $unconstrained]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # the routed parasitics serve both corners, which share one set of RC rules
 read_spef -corner slow $base/6_final.spef
 read_spef -corner fast $base/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(XCOR_SDC_FILE)
+foreach {clock} {clk reg_clk} {
+  foreach corner {slow fast} {
+    puts [format "eco.tcl: %s mean clock arrival %.1f ps at the %s corner" $clock \
+      [mean_clock_arrival $clock $corner] $corner]
+  }
+}
+foreach label [array names ::clock_arrival::chosen] {
+  puts "eco.tcl: reference pin of [lindex [split $label ,] 0]: [lindex [split $label ,] 1]"
+}
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 set masters_before [dict create]
@@ -183,6 +205,49 @@ repair_timing -setup -setup_margin 20 -verbose
 # hold margin: the release's least hold of 5 ps, and 2 ps for the tile's views, whose checks agree with
 # the tile's netlist within 0.9 ps at their slews and move 0.085 ps per ps of clock slew at the tile's pin
 repair_timing -hold -hold_margin 7 -setup_margin 30 -verbose
+
+# repair_timing can leave endpoints under the hold margin (RSZ-0064): in top route 8 it left
+# u_ingest/bus_set[149] at +4.5 ps at SS in sign-off, on a path with 272 ps of setup slack, so each
+# endpoint still under the margin gets a delay cell in front of it, where its setup slack keeps 30 ps
+# above the 60 ps that a delay cell may add at the slow corner; an endpoint that a cell did not
+# improve is left, and named
+set hold_cell HB2xp67_ASAP7_75t_L
+set hold_cells 0
+set hold_left {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set endpoints [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max 7] {
+    set pin [$path_end pin]
+    if {[get_full_name $pin] ni $hold_left} {
+      dict set endpoints [get_full_name $pin] $pin
+    }
+  }
+  set inserted 0
+  dict for {name pin} $endpoints {
+    set before [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {[$pin is_top_level_port] || $setup eq "INF" || $setup < 30 + 60} {
+      puts [format "eco.tcl: %s hold %.1f ps, setup %s ps: no delay cell" $name $before $setup]
+      lappend hold_left $name
+      continue
+    }
+    lassign [location_um [sta::sta_to_db_pin $pin]] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_hold_[incr hold_cells] -net_name eco_hold_${hold_cells}_net
+    set after [get_property $pin slack_min]
+    puts [format "eco.tcl: eco_hold_%d before %s, hold %.1f to %.1f ps, setup %.1f ps" $hold_cells $name \
+      $before $after $setup]
+    if {$after <= $before} {
+      lappend hold_left $name
+    }
+    incr inserted
+  }
+  puts "eco.tcl: pass $pass, [dict size $endpoints] endpoints under the hold margin, $inserted delay cells"
+  if {!$inserted} {
+    break
+  }
+}
 
 # repair_design sizes by its own wire estimates, which this session lacks for routed nets, so each net
 # whose routed slew comes near the limit gets a buffer halfway between its driver and its loads

@@ -343,9 +343,12 @@ estimate_parasitics -placement
 set leaf_reach 45.0
 set group_width 40.0
 
-# the port groups keep their own trees, whose skew the port budgets need more than the leaf span: in
-# top route 7c a split put u_ingest/in_ready 61 ps from the mean, while in its first build, unsplit, no
-# port register came near the slew limit
+# the port groups' trees split only registers farther than 80 um, since their skew counts against the
+# port budgets: in top route 7c a split of u_ingest/in_ready, 69 um from its leaf, put it 35 ps later at
+# SS than unsplit in top route 8, where it met the slew limit, as did u_ingest/bus_valid at 67 um;
+# u_solver/gain_valid, 104 um from its leaf, reached 76.9 ps at TT unsplit in top route 8, and split in
+# 7c it landed within 6 ps of the gains registers at SS (664.4 ps against 666.3 to 670.3)
+set port_leaf_reach 80.0
 proc on_port_tree {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -375,9 +378,7 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
     continue
   }
-  if {[on_port_tree $net]} {
-    continue
-  }
+  set reach [expr {[on_port_tree $net] ? $port_leaf_reach : $leaf_reach}]
   lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -394,7 +395,7 @@ foreach inst [$block getInsts] {
   set far {}
   set kept [llength [$net getITerms]]
   foreach item [lsort -real -decreasing -index 3 $sinks] {
-    if {[lindex $item 3] > $leaf_reach || $kept > 33} {
+    if {[lindex $item 3] > $reach || $kept > 33} {
       lappend far [lrange $item 0 2]
       incr kept -1
     }
