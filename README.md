@@ -24,8 +24,8 @@ Clean sign-off run 2 (`make signoff` on a clean clone of commit 7fe4298, recorde
 and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit.
 
 The main branch now holds the work of release 1.1 (Releases, below), which is not
-signed off. Its latest build, top route 6, failed sign-off at the top, and its open
-items stand in signoff/pending.
+signed off. Its latest build, top route 8, failed sign-off at the top on two misses, and
+its open items stand in signoff/pending.
 
 ## Targets and results
 
@@ -141,52 +141,49 @@ threads (runs/top-repeat.rst).
 
 Release 1.1 takes out logic that the function does not need and moves the hold repair to
 its cause, with the same function and the same targets (doc/design_review.rst, CG1 to
-CG10; specification, Planned size). It has no release commit yet. Its sources were last
-signed off in the first build of top route 7 (runs/top-route-7.rst), commit b878b60 from
-the clock tree on, which failed at the top. The faults behind its misses are mended in
-later commits: the scan restitch keeps each chain's last flop and its path to
-`scan_out` (e0d88f4), the clock tree stage gives the SRAMs their own clock buffers and
-splits leaves whose registers lie far from their buffer, so that the ECO edits no clock
-net (8da1699, 34e051a), and the result store is clock gated (ff10b2f). A second build with
-all of them stopped in global routing on congestion after hold repair, whose cause, an
-unchecked re-hang of far leaves onto trunk nets, is mended too. Built again from its
-clock tree, it routed without violations, and a sign-off of its routed base before the
-ECO read 32.8 ps of worst clock-pin slew at TT (first build 89.6 ps). That run also found
-three faults of the new clock tree code (nets named like their buffers, a split port
-tree and a leaf of 33 registers), which commit 344bac8 mends. No build has run to
-sign-off with all the fixes, so the release needs a new build and then a clean run of
-the head commit. The figures below are those of the first build.
+CG10; specification, Planned size). It has no release commit yet. Its latest sign-off is
+top route 8 (runs/top-route-8.rst), commit 92b7a53 built from its clock tree on, which
+failed at the top on two misses only: 76.9 ps of clock slew at TT on
+`u_solver/gain_valid`, a port register 104 um from its leaf that the clock tree stage did
+not split, and hold of +4.5 ps at SS against the goal of +5 ps, on a port path that the
+ECO had repaired against a stale reference pin. Commit 61cf83d mends both and is not yet
+signed off. The tile of the same commit passed in a clean clone, `--release` included.
 
-| figure | release 1.0 (clean run 2) | target of release 1.1 | top route 7, first build |
+| figure | release 1.0 (clean run 2) | target of release 1.1 | top route 8 |
 |---|---|---|---|
-| `synth_cells`, top | 38,296 | at most 34,000 | 32,446 (32,637 with the gated store) |
-| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,353.4 |
-| top's own placed cells | 45,651 | at most 38,000 | 35,304 |
-| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,226 |
-| `power_mw`, TT, workload | 233.6 | at most 230 | not measured, the final netlist fails the workload |
-| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +6.2 / +6.2 ps |
-| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | -9.7 / -9.7 ps at FF |
-| port-register skew | 44.1 ps | at most 42 ps | 35.4 ps |
-| static IR drop, top | 1.98% | at most 1.90% | not measured |
-| worst slew at SS | 0.5 ps under 320 ps | at least 10 ps under | 19.4 ps under 310 ps |
+| `synth_cells`, top | 38,296 | at most 34,000 | 32,619 |
+| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,340.9 |
+| top's own placed cells | 45,651 | at most 38,000 | 35,450 |
+| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,125 |
+| `power_mw`, TT, workload | 233.6 | at most 230 | 226.6 (estimate) |
+| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +20.4 / +20.4 ps |
+| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | +4.5 / +4.5 ps at SS |
+| port-register skew | 44.1 ps | at most 42 ps | 36.2 ps |
+| static IR drop, top | 1.98% | at most 1.90% | 1.41% (estimate) |
+| worst slew at SS | 0.5 ps under 320 ps | at least 10 ps under | 24 ps under 310 ps |
+| worst clock-pin slew at TT | | at most 55 ps | 76.9 ps |
 | die area | 98,332.9 um2 | at most 98,400 um2 | 97,203.3 um2 |
 
 The numeric targets are goals in signoff/xcor_top.toml, the slew target is the SDC's
 310 ps limit (`set_max_transition`), and the hold-cell and flat-timing targets are held by
 `make top-checks` and `make flat-timing`. Every miss in the table is listed with its cause
 in signoff/pending. On the synthesized netlist at TT, `make store-power` gives the result
-store 2.76 mW before its clock gate and 0.018 mW after, and the top without the tiles
-33.4 and 30.5 mW (estimates without clock tree or parasitics). Flat timing now counts the
-port budgets from the reference pins of the top's own sign-off run, and equals it on the
-first build. The tile's timing views agree with its netlist within 0.9 ps
-(`make tile-view-check`), and the clock tree stage runs in one thread.
+store 2.76 mW before its clock gate and 0.018 mW after (estimates without clock tree or
+parasitics). Flat timing counts the port budgets from the reference pins of the top's own
+sign-off run, and equals it on top route 8. The tile's timing views agree with its
+netlist within 0.9 ps (`make tile-view-check`), and the clock tree stage runs in one
+thread.
 
 ## RTL freeze
 
 RTL freeze was declared before the closure runs. The last RTL change moved the
 bank-range assertion from the tile's port to the spine stop that drives it, after the
 top's gate-level runs had failed on it from random starts. An RTL change after freeze
-needs a reason from a report, a review or a failing test; none was made.
+needs a reason from a report, a review or a failing test. Release 1.0 made none. The
+work of release 1.1 made two, each with its reason in the design review: the ring clock
+gates and alternating-polarity rings (rows CG1 to CG9, commit 3a918d6), and the result
+store's clock gate (row CG10, commit ff10b2f), for the requirements' clock gating and the
+power target.
 
 At freeze the placed tile is 89.1 x 59.4 um (5,292.5 um2, core 86.94 x 57.24 um) at 56%
 utilization, and the top die that it gives is 676.944 x 145.260 um, 98,332.9 um2.
