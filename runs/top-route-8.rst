@@ -132,7 +132,8 @@ Own checks on this build
 - ``make flat-timing`` on this sign-off run: 304,034 of 304,034 nets annotated; at SS
   setup +20.4 ps and hold +4.5 ps, which fails the 5 ps target; at FF setup +165.2 ps and
   hold +6.6 ps, which passes. Both equal the top's sign-off.
-- ``make check-tests`` on this sign-off run: CHECK_TESTS_RESULT
+- ``make check-tests`` with the flat timing cases on this sign-off run: pass, with 12 of 12
+  floorplan cases, 4 of 4 flat timing cases and 3 of 3 view cases as expected.
 - ``make views``, ``make four-state`` and ``make scan-top`` were not run on this build.
 
 .. image:: top-route-8.png
