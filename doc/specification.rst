@@ -757,6 +757,18 @@ of the free tree is hung from the tap nearest its old leaf buffer's arrival, and
 behind a clock gate or port buffer beside its old leaf buffer. Until clean sign-off run
 3 the ECO split such leaves after routing, which moved their arrival without repair.
 
+On the port groups' trees only registers farther than 80 um from their leaf move, since
+their arrival counts against the port budgets. In top route 7c a split of
+``u_ingest/in_ready``, 69 um from its leaf, left it 35 ps later at SS than it was unsplit
+in top route 8, where it and ``u_ingest/bus_valid`` (67 um) met the slew limit. Unsplit,
+``u_solver/gain_valid``, 104 um from its leaf, reached 76.9 ps at TT in top route 8;
+split in top route 7c, it landed within 6 ps of the other gains registers.
+
+The ECO times the ports from the register nearest the mean clock arrival on the routed
+parasitics, as sign-off does at each corner. The pin chosen in the clock tree stage on
+placement estimates was 59 ps early at SS on the routed database of top route 8, so its
+ECO repaired the ports' hold against the wrong pin.
+
 The builder clusters the tiles' clock pins in groups of up to four and drives each
 group from one buffer, up to 144 um from a pin, which gave slews of 20 to 241 ps at
 the tiles' clock pins at SS. The tile's timing views take their checks at one clock
