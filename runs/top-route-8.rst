@@ -143,7 +143,23 @@ The routed top of this build, made by ``flow/floorplan_picture.py`` from sign-of
 Top route 9
 -----------
 
-Commit 61cf83d was built from its clock tree at 22:33. Its clock tree stage moved
-``gain_valid`` to a leaf buffer of its own (``leaf_split_1`` on
-``clknet_0_port_clock_gains``) and left the ingest registers on their leaves. Its results
-are recorded when it has been signed off.
+Commit 61cf83d was built with ``make top-eco`` at eight threads from its clock tree, from
+22:33. Its clock tree stage moved ``gain_valid`` to a leaf buffer of its own
+(``leaf_split_1`` on ``clknet_0_port_clock_gains``) and left the ingest registers on their
+leaves. Global route had no overflow, setup -23.6 ps and TNS -79.9 ps in the flow's report
+(top route 8: -27.7 ps), and 1,115 hold buffers; detailed route ended with 0 violations.
+
+Its first ECO round chose ``u_regport/flags[16]`` as the reference pin of ``clk``, against
+a routed mean of 625.2 ps at SS and 400.6 ps at FF. Repair left ``u_ingest/bus_set[149]``
+and ``bus_set[113]`` under the margin, at +2.9 and +5.5 ps, and each got a delay cell::
+
+    eco.tcl: eco_hold_1 before u_ingest/bus_set[149]$_DFF_P_/D, hold 2.9 to -10.4 ps, setup 255.8 ps
+    eco.tcl: eco_hold_2 before u_ingest/bus_set[113]$_DFF_P_/D, hold 5.5 to -11.9 ps, setup 252.1 ps
+
+The hold that the session reads after each cell is not a result: both endpoints hang on
+long routed nets (in top route 8, 39.6 ps of wire and 131 ps of slew at FF at
+``bus_set[149]``), and the session keeps no parasitics for a net whose pins changed until
+the round's own extraction, so it loses that wire delay. The script leaves an endpoint that
+reads no better, and names it, so each got one cell. The second round reads them on the
+first round's extraction. The build and its sign-off were still running when this record
+was written.
