@@ -156,10 +156,12 @@ and ``bus_set[113]`` under the margin, at +2.9 and +5.5 ps, and each got a delay
     eco.tcl: eco_hold_1 before u_ingest/bus_set[149]$_DFF_P_/D, hold 2.9 to -10.4 ps, setup 255.8 ps
     eco.tcl: eco_hold_2 before u_ingest/bus_set[113]$_DFF_P_/D, hold 5.5 to -11.9 ps, setup 252.1 ps
 
-The hold that the session reads after each cell is not a result: both endpoints hang on
-long routed nets (in top route 8, 39.6 ps of wire and 131 ps of slew at FF at
-``bus_set[149]``), and the session keeps no parasitics for a net whose pins changed until
-the round's own extraction, so it loses that wire delay. The script leaves an endpoint that
+The hold that the session reads after each cell is taken as no result. The likely cause,
+not yet shown: both endpoints hang on long routed nets (in top route 8, 39.6 ps of wire
+and 131 ps of slew at FF at ``bus_set[149]``), and the session has no parasitics for the
+cell's new pin on such a net until the round's own extraction, so it loses that wire
+delay; in the test session on top route 8's base, endpoints on short nets gained 16 to
+17 ps from one cell. The script leaves an endpoint that
 reads no better, and names it, so each got one cell. The second round reads them on the
 first round's extraction. The build and its sign-off were still running when this record
 was written.
