@@ -354,8 +354,8 @@ not yet be in force.
      - sticky, set when a finished half is discarded, cleared by writing 1
    * - 1
      - busy
-     - a solve is running, from the cycle after its start until its last gain has
-       left
+     - a solve is running, from the cycle after its start to the cycle after its last
+       gain, and falls in the cycle in which solves counts it
    * - 2
      - integrating half
      - 0 or 1

@@ -130,6 +130,7 @@ module xcor_regport
   logic          overrun_sticky;
   logic          busy_previous;
   logic          solve_done;
+  logic          status_busy;
   logic [15:0]   completed_solves;
 
   // port registers; address and data hold while a request is open
@@ -311,7 +312,7 @@ module xcor_regport
   always_comb begin
     register_data = '0;
     case (1'b1)
-      hit_status: register_data = {completed_solves, 4'd0, exponent, 5'd0, integrating_half, solver_busy, overrun_sticky};
+      hit_status: register_data = {completed_solves, 4'd0, exponent, 5'd0, integrating_half, status_busy, overrun_sticky};
       hit_short: register_data = {20'd0, short_length};
       hit_long: register_data = {16'd0, long_length};
       hit_flags: register_data = flags;
@@ -490,6 +491,10 @@ module xcor_regport
   end
 
   assign solve_done = busy_previous && !solver_busy;
+
+  // STATUS busy falls at the edge that counts the solve, so a read never shows busy low with the
+  // solve not yet counted; it stays high for the one cycle after the solver's busy falls
+  assign status_busy = solver_busy || busy_previous;
 
   xcor_clock_gate u_count_gate (
     .clk(clk),
