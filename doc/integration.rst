@@ -325,9 +325,8 @@ its synchronizer by one period of its clock.
      - Every sample, dump, solve and gain transfer in flight ends, and the registers
        and the result store return to their reset values. ``gain_valid`` falls, and
        ``in_ready`` stays low until the internal reset pipeline has passed. The
-       first set taken afterwards starts a new epoch with N = 256 and L = 1. A
-       register request still high afterwards is performed then, and a write whose
-       acknowledge the front end had already seen may be lost.
+       first set taken afterwards starts a new epoch with N = 256 and L = 1. The
+       register port's outcome is given in the interface document (Resets).
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (20 ns)
      - ``reg_ack`` goes low, ``reg_req`` is ignored and the transfer in flight is
@@ -336,8 +335,9 @@ its synchronizer by one period of its clock.
 
 The length of ``rst_n`` covers the return of the register acknowledge through its
 synchronizer in three ``reg_clk`` periods at 200 MHz. The resets may be released in
-either order. The outcome at each port is given in the interface document (Resets)
-and the derivation of the lengths in the specification (Resets).
+either order. The order at power-up and the outcome at each port are given in the
+interface document (Resets), and the derivation of the lengths in the specification
+(Resets).
 
 Port timing
 -----------

@@ -252,18 +252,18 @@ The front end registers the request at the port and holds the address and data. 
 request level crosses to ``clk`` through a two-flop synchronizer. The compute side
 performs the access once per request level, registers the read data and raises its
 acknowledge level, which crosses back to ``reg_clk`` through a two-flop synchronizer.
-The front end then registers the read data and raises ``reg_ack``. Steps 3 and 4 cross
-the same two synchronizers with the falling levels.
+The front end then registers the read data and raises ``reg_ack``.
 
 On the compute side the access is decoded in the cycle after the request level
 arrives, and a register access raises the acknowledge level in the next cycle. A
 GAIN read takes one cycle more, and a visibility read that goes to the SRAM three
 cycles more.
 
-Each crossing takes two to three periods of the receiving clock, so ``reg_ack`` rises
-about five ``reg_clk`` cycles (25 ns) after ``reg_req`` is sampled, and the return to
-idle takes about as long again. The latency is not fixed, and the master must wait
-for ``reg_ack``.
+``reg_ack`` rises four to six ``reg_clk`` cycles after the edge that first samples
+``reg_req`` high, later only while either domain is in reset or leaving it. The front
+end lowers its request level when it raises ``reg_ack``, lowers ``reg_ack`` two
+``reg_clk`` cycles after the edge that first samples ``reg_req`` low, and takes a new
+request only once the acknowledge level has returned low.
 
 Register map
 ~~~~~~~~~~~~
@@ -292,7 +292,7 @@ not yet be in force.
      - SHORT_LENGTH
      - RW
      - 256
-     - N, the 32-bit ``reg_wdata`` clamped to 256 to 2,048
+     - N, the 32-bit ``reg_wdata``, taken as unsigned, clamped to 256 to 2,048
      - next long-term boundary
    * - 0x002
      - LONG_LENGTH
@@ -322,7 +322,7 @@ not yet be in force.
      - ITERATIONS
      - RW
      - 16
-     - I, the 32-bit ``reg_wdata`` clamped to 1 to 16
+     - I, the 32-bit ``reg_wdata``, taken as unsigned, clamped to 1 to 16
      - next solve start
    * - 0x400 + 2v
      - VIS_REAL(v)
@@ -448,28 +448,34 @@ Resets
      - ``reg_rst_n`` alone
      - both
    * - sample input
-     - ``in_ready`` falls a few cycles after ``rst_n`` falls and rises again only
-       after the internal reset pipeline. Sets in flight and the partial
+     - ``in_ready`` and ``gain_valid`` are low from the fourth ``clk`` edge after
+       ``rst_n`` falls (the fifth with the synchronizer's alignment), and ``in_ready``
+       first rises at the sixth or seventh edge after ``rst_n`` rises. Sets in flight and the partial
        integration are lost. The first set taken afterwards is s = 0 of a new epoch
        with N = 256 and L = 1.
      - not affected
      - as for ``rst_n``
    * - gain output
-     - ``gain_valid`` falls, a gain sequence in flight is cut off, and the result
+     - ``gain_valid`` falls as ``in_ready`` does, a gain sequence in flight is cut off, and the result
        store returns to (32767, 0) for every dish.
      - not affected
      - as for ``rst_n``
    * - register port
      - The compute side's acknowledge level drops and no access is performed while
-       the compute domain is in reset. A request still high afterwards is performed
-       then, a write into the reset registers and a read of post-reset data. A write
-       whose acknowledge the front end had already seen may be lost.
+       the compute domain is in reset. A request not yet acknowledged and still high
+       afterwards is performed then, a write into the reset registers and a read of
+       post-reset data. A transfer whose ``reg_ack`` has risen is complete. It is not
+       performed again, even with ``reg_req`` still high, and a write that it made is
+       lost.
      - ``reg_ack`` goes low and ``reg_req`` is ignored. The transfer in flight is
        abandoned, and a write the compute side had already performed stays. After
        the reset the front end waits for the acknowledge level to be low before it
        takes a request, so a request held high through the reset is performed again.
      - Every handshake state is cleared. The release order is free, and a request
        is taken once both domains are out of reset.
+
+At power-up, ``rst_n`` must stay low until ``reg_rst_n`` has been low for its minimum
+length.
 
 A repeated write stores the same value, except that a repeated STATUS write also
 clears an overrun that came between the two. A request raised in the first cycle

@@ -821,8 +821,7 @@ minimum is the tile's pin-to-pin depth of five cycles, and the top always gives 
 
 A reset of one domain leaves the other running. ``rst_n`` alone ends every sample,
 dump, solve and gain transfer in flight, returns every register to its reset value
-and starts a new epoch. A register request still high after it is performed after
-it. ``reg_rst_n`` alone abandons the register transfer at the port, and the compute
+and starts a new epoch. ``reg_rst_n`` alone abandons the register transfer at the port, and the compute
 domain carries on. The interface document gives the outcome at each port.
 
 Modes and scan chains
@@ -1050,10 +1049,12 @@ at least 20 ns (21 ``clk`` cycles) apart and cost the solver at most one cycle e
 under 5%.
 
 A solve of I iterations takes 32 weight reads, I x 1,054 cycles and 32 cycles of
-output. The solver unit bench measured 16,931 cycles for each of its two solves of 16
-iterations without stalls, which is 5,644 sets at one set per 3 cycles, so with sets
-back to back such a solve completes before the next swap when L x N is at least about
-5,700 sets. At the 2,000-cycle limit it needs 10,700 sets, and an integration of 16
+output. The first gain word is taken at the (52 + 1,054 I)th ``clk`` edge after the one
+that accepts set 191 of pass 0 (the set that carries the last final dump), and each
+visibility read from the SRAM during the solve delays it by at most one cycle. The
+solver unit bench measured 16,931 cycles for each of its two solves of 16 iterations
+without stalls, which is 5,644 sets at one set per 3 cycles, so with sets back to back
+such a solve completes before the next swap when L x N is at least about 5,700 sets. At the 2,000-cycle limit it needs 10,700 sets, and an integration of 16
 full-length dumps is 32,768 sets.
 
 IR drop
