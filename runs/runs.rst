@@ -38,6 +38,8 @@ top route 7c grt   global (f)   -26.4 ps  --        +7.0 ps   0         --     -
 top route 7c base  GDS          -7.4 ps   --        -7.8 ps   0         0      5,319       top-route-7.rst
 top route 8 grt    global (f)   -27.7 ps  --        --        0         --     --          top-route-8.rst
 top route 8 eco2   GDS, ECO     +20.4 ps  0 ps      +4.5 ps   0         0      5,341       top-route-8.rst
+top route 9 grt    global (f)   -23.6 ps  --        --        0         --     --          top-route-8.rst
+top route 9 eco2   GDS, ECO     +20.7 ps  0 ps      +5.9 ps   0         0      5,329       top-route-8.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.

@@ -163,5 +163,31 @@ cell's new pin on such a net until the round's own extraction, so it loses that 
 delay; in the test session on top route 8's base, endpoints on short nets gained 16 to
 17 ps from one cell. The script leaves an endpoint that
 reads no better, and names it, so each got one cell. The second round reads them on the
-first round's extraction. The build and its sign-off were still running when this record
-was written.
+first round's extraction.
+
+The round's router stopped twice on DRT-1231 and routed on its third attempt. The
+second round left no endpoint under the 7 ps margin after repair. ``signoff run
+signoff/xcor_top.toml -j 7``, with its own output folder, then gave SIGNOFF FAIL with 27
+checks passed. It failed ``clocks`` and ``goals`` only because their pending rows still
+stood (nothing failed under them), and ``record`` because runs/signoff.csv had no
+``power_mw`` yet, which ``--record`` writes.
+
+============================== ======================
+figure                         top route 9
+============================== ======================
+setup slack at SS              +20.7 ps
+hold slack at FF               +5.9 ps
+hold slack at SS               +12.0 ps
+worst clock-pin slew at TT     38.9 ps
+port skew                      34.8 ps
+power                          226.6 mW (estimate)
+IR                             1.41% (estimate)
+placed_cells                   35,334
+cell_area_um2                  5,329.0
+synth_cells                    32,619
+============================== ======================
+
+These figures are from the sign-off report as it was read at the end of that session.
+The machine was then replaced and the build's databases and reports were lost, so
+``make flat-timing``, ``make top-checks`` and ``make check-tests`` were never run on top
+route 9, and no report lines or picture of it are kept.
