@@ -571,6 +571,17 @@ hold at SS across the tile boundary is judged by flat timing. Shift timing at th
 the ``shift`` SDC. The slack of the views at each corner and mode is printed by the
 read-back sessions of ``make views`` on the final database.
 
+The top's models are corrected in the same way (``flow/views/write.tcl`` with
+``flow/views/model_fix.tcl``). Each port is timed against the clock that the SDC gives
+it, ``clk`` or ``reg_clk``. The resets keep the SDC's bound of one period of their
+clock, with no hold check, and ``scan_en`` stays at its constant. The writer stops when
+the model times a port against the other clock, or when a check or table of the model
+has no measured figure. No slew is given for the top's ports, so its models are taken
+at the tile's slews. ``make top-view-check`` times the top's SS and FF models against
+the signed-off netlist and SPEF in the same way as the tile's, with the tiles and SRAMs
+from their own Liberty models at the same corner, and ``make views`` fails when it
+fails.
+
 Open items and estimates
 ------------------------
 

@@ -72,6 +72,7 @@ step check_tests make check-tests
 
 # the hand-off views of both levels from the signed-off databases, each read back by its consumer
 step views make views
+step top_view_check make top-view-check
 
 passed=$(grep -c ' PASS ' "$log/steps.txt")
 failed=$(grep -c ' FAIL ' "$log/steps.txt")

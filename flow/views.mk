@@ -5,10 +5,12 @@ VIEWS_READ = $(VIEWS_DIR)/read
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_STA = sta -no_init -no_splash -threads $(NUM_CORES) -exit
 VIEW_CORNERS := ss tt ff
+VIEW_CHECK_CORNERS := ss ff
 VIEW_MODES := func shift
 
 TILE_VIEW_DIR = $(VIEWS_DIR)/xcor_tile
 TOP_VIEW_DIR = $(VIEWS_DIR)/xcor_top
+TOP_VIEW_LOGS = $(VIEWS_WORK)/logs/asap7/xcor_top/base
 
 # ORFS sessions on each level's final database; WORK_HOME takes the logs, RESULTS_DIR is only read
 VIEW_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
@@ -28,9 +30,12 @@ VIEW_SESSIONS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODES:%=$(corner)_%))
 VIEW_READS := $(foreach level,xcor_tile xcor_top,$(VIEW_SESSIONS:%=$(VIEWS_READ)/$(level)_timing_%.log) \
 	$(VIEWS_READ)/$(level)_layout.log $(VIEWS_READ)/$(level)_gds.log) $(VIEWS_READ)/xcor_tile_placement.log
 
+TOP_VIEW_CHECKS := $(VIEW_CHECK_CORNERS:%=$(VIEWS_READ)/xcor_top_view_check_%.log)
+
 .PHONY: views
-views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_READS)
+views: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES) $(VIEW_READS) $(TOP_VIEW_CHECKS)
 	@grep -h -E '(PASS|FAIL)$$' $(VIEW_READS)
+	@grep -h -E '^(compared|VIEW CHECK)' $(TOP_VIEW_CHECKS)
 	@echo "views: $(words $(TILE_VIEW_FILES) $(TOP_VIEW_FILES)) files in $(VIEWS_DIR), $(words $(VIEW_READS)) read-back sessions passed"
 
 # tile: the GDS and the placement script as built, the abstract and timing models by the tile's own view script
@@ -86,7 +91,7 @@ $(TOP_VIEW_DIR)/xcor_top_%.sdc: $(TOP_VIEW_DIR)/xcor_top.spef $(TILE_VIEW_DIR)/x
 	$(TOP_VIEW_RUN) $(VIEW_WRITE) VIEW=sdc VIEW_MODE=$* VIEW_SPEF=$< VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_sdc_$*
 
 $(TOP_VIEW_DIR)/xcor_top_%.lib: $(TOP_VIEW_DIR)/xcor_top.spef $(TILE_VIEW_DIR)/xcor_tile_%.lib flow/top/xcor_top.sdc \
-		flow/views/write.tcl
+		flow/views/write.tcl flow/views/model_fix.tcl flow/tile/view_slews.tcl
 	$(TOP_VIEW_RUN) $(VIEW_WRITE) VIEW=lib VIEW_CORNER=$* VIEW_SPEF=$< VIEW_FILE=$@ RUN_LOG_NAME_STEM=views_$*
 
 # read-back: a session's log is kept only when it passes
@@ -136,4 +141,23 @@ $(VIEWS_READ)/xcor_top_gds.log: $(TOP_VIEW_DIR)/xcor_top.gds $(TILE_VIEW_DIR)/xc
 	$(VIEWS_PYTHON) flow/views/read_gds.py $< xcor_top --macro xcor_tile=12 --macro fakeram_256x64=6 \
 	  --empty fakeram_256x64 --reference xcor_tile=$(TILE_VIEW_DIR)/xcor_tile.gds > $@.partial 2>&1 \
 	  || { cat $@.partial; exit 1; }
+	mv $@.partial $@
+
+# the top's SS and FF models against its signed-off netlist and SPEF of the same corner, port by port
+# the signed-off files count as inputs only where they exist, so that the check reports a missing one
+TOP_VIEW_CHECK_RUN ?= $(CURDIR)/build/signoff/xcor_top
+
+.PHONY: top-view-check
+top-view-check: $(TOP_VIEW_CHECKS)
+	@grep -h -E '^(view check at|compared|VIEW CHECK)' $^
+
+$(VIEWS_READ)/xcor_top_view_check_%.log: $(TOP_VIEW_DIR)/xcor_top_%.lib $(TILE_VIEW_DIR)/xcor_tile_%.lib \
+		flow/top/view_check.tcl flow/tile/view_slews.tcl \
+		$(wildcard $(TOP_VIEW_CHECK_RUN)/layout/final.v $(TOP_VIEW_CHECK_RUN)/parasitics/*.spef)
+	mkdir -p $(@D)
+	CORNER=$* TOP_NETLIST=$(TOP_VIEW_CHECK_RUN)/layout/final.v \
+	  TOP_SPEF=$(TOP_VIEW_CHECK_RUN)/parasitics/$$(echo $* | tr a-z A-Z).spef VIEW_LIB=$< TILE_LIB=$(word 2,$^) \
+	  VIEW_CHECK_WORK=$(VIEWS_WORK)/view_check FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_STA) flow/top/view_check.tcl > $@.partial 2>&1 \
+	  || { grep -E '^(view check at|compared|VIEW CHECK)' $@.partial; grep -m 20 '^fail' $@.partial; exit 1; }
 	mv $@.partial $@

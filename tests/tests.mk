@@ -30,8 +30,13 @@ scan-top: scan-tile
 
 .PHONY: check-tests
 
-# the top's floorplan check and the flat timing script, each shown to fail on bad inputs
-check-tests:
+# the top's floorplan check, the flat timing script and the model checks, each shown to fail on bad inputs
+# the top's model check needs the FF model and the writer's uncorrected one, so they are made here, since
+# sign-off runs check-tests ahead of make views
+check-tests: $(TOP_VIEW_DIR)/xcor_top_ff.lib
 	bash tests/checks/run_top.sh
 	bash tests/checks/run_flat.sh
 	bash tests/checks/run_view.sh
+	VIEW_LIB=$(TOP_VIEW_DIR)/xcor_top_ff.lib RAW_LIB=$(TOP_VIEW_LOGS)/xcor_top_ff.raw.lib \
+	  TILE_LIB=$(TILE_VIEW_DIR)/xcor_tile_ff.lib TOP_NETLIST=$(TOP_VIEW_CHECK_RUN)/layout/final.v \
+	  TOP_SPEF=$(TOP_VIEW_CHECK_RUN)/parasitics/FF.spef bash tests/checks/run_top_view.sh

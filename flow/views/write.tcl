@@ -117,11 +117,38 @@ switch -- $view {
     puts $target [join [lsearch -all -inline -not -regexp $constraints {^\s*set_driving_cell\M}] \n]
     close $target
 
-    set ::clock_tree_built 1
+    # the port delays are read against the clocks' ideal edges, because the correction below sets each one
+    # again and a delay with a reference pin can't be replaced (sdc.tcl)
+    set ::clock_tree_built 0
     set ::SIGNOFF_MODE func
     read_sdc $model_sdc
+    set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${design}_$corner -cell_name $design $view_file
+
+    # port slews
+    # no figure is given for the slews at the top's ports, so the tile's are taken
+    source [file join [file dirname [info script]] .. tile view_slews.tcl]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach pin [get_property $clock sources] {
+        lappend clock_ports [get_full_name $pin]
+      }
+    }
+    set_input_transition [dict get $view_data_slew $corner] [all_inputs]
+    set_input_transition [dict get $view_clock_slew $corner] [get_ports $clock_ports]
+
+    # write_timing_model sets the SDC's derates aside and keeps only the longest clock-to-output delay, so
+    # its model is corrected to the derated figures of this session, each port against its own clock,
+    # with the output tables read at the SDC's 4 fF load beside the pin's own
+    set model_file $::env(LOG_DIR)/${design}_$corner.raw.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $model_file
+
+    # the SPEF is read again, because write_timing_model reduces the nets with the port loads set aside and
+    # leaves them so, which took the 4 fF load off every net that drives an output (24 ps on one)
+    read_spef $::env(VIEW_SPEF)
+    source [file join [file dirname [info script]] model_fix.tcl]
+    set clocks [port_clocks]
+    write_fixed_model $model_file $view_file $clocks [port_figures $clocks $corner] 4.0
   }
 
   default { error "write.tcl: unknown view $view" }

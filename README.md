@@ -76,13 +76,14 @@ every level. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make tile-place`, `make tile-final` | the tile through placement, or to GDS |
 | `make tile-views TILE_VIEW_STAGE=6_final` | the tile's abstract LEF and SS, TT and FF Liberty models, one corner a session |
 | `make tile-view-check` | the tile's SS and FF models against its signed-off netlist and SPEF, port by port |
+| `make top-view-check` | the top's SS and FF models against its signed-off netlist and SPEF, port by port (also run by `make views`) |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top by stage |
 | `make top-eco` | the two ECO rounds on the routed top (`flow/top/eco.tcl`); the second, eco2, is the top's final database |
 | `make top-checks`, `make tile-checks`, `make tile-bitslice-check` | the floorplan, layer, Vt and bit-slice targets |
 | `make flat-timing` | the top and its twelve tiles in one OpenSTA session, at SS and at FF |
 | `make scan-tile`, `make scan-top` | the scan shift simulation through every chain of the routed netlists |
 | `make model-test`, `make unit-test`, `make four-state` | the model's tests, the unit benches, the four-state reset check |
-| `make check-tests` | the top check and the flat timing script on bad inputs, where each must fail |
+| `make check-tests` | the top check, the flat timing script and both levels' model checks on bad inputs, where each must fail |
 | `make cases` | rewrites the scenario files in tests/cases from the model |
 
 Every stage of both levels depends on a stamp that holds checksums of its inputs (RTL,
@@ -102,10 +103,10 @@ the scan shift simulation (`tests/scan`), the four-state reset check (`tests/xst
 flat timing across the hierarchy (`flow/flat_timing.tcl`), the tile's floorplan and scan
 targets (`flow/check_floorplan.tcl`), the top's floorplan and layer targets
 (`flow/top/check_top.tcl`), the SLVT share (`flow/vt_count.tcl`), the bit-slice sites
-(`flow/check_bitslice.tcl`), the read-back of the views (`flow/views`), the tile's timing
-models against its netlist (`flow/tile/view_check.tcl`), the top's hold cells
-(`flow/top/check_top.tcl`), and the unit benches of the solver and the visibility
-accumulator (`tests/unit`).
+(`flow/check_bitslice.tcl`), the read-back of the views (`flow/views`), the timing models
+of each level against its netlist (`flow/tile/view_check.tcl`, `flow/top/view_check.tcl`),
+the top's hold cells (`flow/top/check_top.tcl`), and the unit benches of the solver and
+the visibility accumulator (`tests/unit`).
 
 The `rtl` check of the tile notes that 149 of its 8,600 compare points
 (`u_cell_0.product_imag[4]` and other product bits of the cells' multipliers) rest on
