@@ -24,8 +24,8 @@ Clean sign-off run 2 (`make signoff` on a clean clone of commit 7fe4298, recorde
 and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit.
 
 The main branch now holds the work of release 1.1 (Releases, below), which is not
-signed off. Its latest build, top route 8, failed sign-off at the top on two misses, and
-its open items stand in signoff/pending.
+signed off. Its latest finished sign-off, of clean run 4's eco2 (runs/signoff-clean-4.rst),
+failed at the top on port skew alone, and its open items stand in signoff/pending.
 
 ## Targets and results
 
