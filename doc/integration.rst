@@ -587,7 +587,8 @@ Open items and estimates
 
 Release 1.0 is signed off at both levels, and the figures of these notes are its own
 unless a section says otherwise. The release 1.1 work on the main branch is not signed
-off, and its open items stand in ``signoff/pending``. Clean sign-off run 2 gave SIGNOFF
+off, and its open items stand in ``signoff/pending``. Its clean sign-off run 4 missed only
+the release's hold goal at the top, +4.1 ps at FF against +5 ps. Clean sign-off run 2 gave SIGNOFF
 PASS at ``xcor_tile`` (27 checks) and ``xcor_top`` (29 checks), ``signoff run
 --release`` passed on both, and flat timing across the hierarchy annotated every net and
 met timing at SS and FF (setup +4.2 ps and hold +8.6 ps at SS, hold +10.1 ps at FF).

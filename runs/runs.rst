@@ -40,6 +40,9 @@ top route 8 grt    global (f)   -27.7 ps  --        --        0         --     -
 top route 8 eco2   GDS, ECO     +20.4 ps  0 ps      +4.5 ps   0         0      5,341       top-route-8.rst
 top route 9 grt    global (f)   -23.6 ps  --        --        0         --     --          top-route-8.rst
 top route 9 eco2   GDS, ECO     +20.7 ps  0 ps      +5.9 ps   0         0      5,329       top-route-8.rst
+clean run 4 grt    global (f)   -32.3 ps  -139 ps   --        0         --     --          signoff-clean-4.rst
+clean run 4 eco2   GDS, ECO     +17.4 ps  0 ps      +6.6 ps   0         0      5,316       signoff-clean-4.rst
+clean run 4 eco3   GDS, ECO     +20.8 ps  0 ps      +4.1 ps   0         0      5,316       signoff-clean-4.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.

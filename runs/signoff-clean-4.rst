@@ -91,4 +91,116 @@ That start was stopped, and 73c651a mends both (part 4 from 14:59)::
 
 Its router started from 80 violations at the new cells and ended with 0.
 
-The sign-off of this eco3 was still running when this record was written.
+Sign-off of eco3
+----------------
+
+.. image:: signoff-clean-4.png
+
+The routed top of eco3, made by ``flow/floorplan_picture.py`` from sign-off's DEF.
+
+``signoff run signoff/xcor_top.toml`` on eco3 (part 4, 15:30 to 16:02) gave SIGNOFF FAIL
+with 28 checks passed. It failed on the release's hold goal alone::
+
+    FAIL  goals        9 of 10 items passed, 0 s
+            fail hold_slack_ns: 0.004092 (at least 0.005)
+
+The path is ``in_data[128]`` to ``u_ingest/bus_set[128]`` at FF. Sign-off takes the port
+budgets from the register nearest the mean at each corner, one corner at a time, and at FF
+chose ``u_solver/result_ring[78]``. The ECO rounds load both corners, and their SDC chose
+``u_ingest/bus_set[29]``, so they read the input paths' hold against another pin than
+sign-off at FF. The ``slack`` check (hold at least 0) passed at every corner and mode.
+``make flat-timing`` read the same +4.1 ps at FF.
+
+======================================  ==================  ============  ===================
+figure                                  release 1.0         target 1.1    clean run 4 (eco3)
+======================================  ==================  ============  ===================
+``synth_cells``, top                    38,296              34,000        32,634
+``cell_area_um2``, top                  6,407.5             5,600         5,315.9
+``placed_cells``, top                   45,651              38,000        35,073
+hold cells (own count)                  about 5,400         1,500         1,005, and 2 of eco3
+``power_mw``                            233.6               230           226.6
+setup at SS                             +2.4 ps             +10 ps        +20.8 ps
+hold, worst corner                      +5.7 ps (SS)        +5 ps         +4.1 ps (FF)
+flat timing, setup at SS                +4.2 ps             +10 ps        +20.8 ps
+flat timing, hold                       +8.6 ps (SS)        +5 ps         +4.1 ps (FF)
+port-register skew                      44.1 ps             42 ps         29.5 ps
+static IR drop                          1.98%               1.90%         1.41%
+worst slew at SS                        319.5 ps            310 ps        290.4 ps
+worst clock-pin slew at TT              37.4 ps             55 ps         43.3 ps
+die area                                98,332.9 um2        98,400 um2    97,203.3 um2
+SLVT share                              16.0%               25%           15.5%
+tile setup at SS                        +100.7 ps                         +46.4 ps
+======================================  ==================  ============  ===================
+
+Every other figure of the release: hold +14.8 ps at SS and +10.1 ps at TT, setup +165.1 ps
+at FF, port skew 26.6 ps at TT and 25.7 ps at FF over 292 port registers, coverage 98.9%
+of lines and 98.4% of branches, 0 router and 0 judged deck violations, iteration 1,058
+cycles. The tile gave SIGNOFF PASS with 27 checks and the same figures as clean run 3
+(setup +46.4 ps, hold +10.9 ps, IR 0.50%), and ``signoff run signoff/xcor_tile.toml
+--release`` on its databases (15:12, ``-j 2``, own output folder) gave SIGNOFF PASS with 28
+checks. The top's ``--release`` was not run, since the top did not pass.
+
+``make top-checks`` counts hold cells by the names that repair gives them (``hold``
+and a number), so eco3's two delay cells (``port_skew_hold_1`` and ``_2``) are not in its
+1,005. ``make flat-timing`` annotated all 303,657 nets, and read setup +20.8 ps and hold
++14.8 ps at SS, and setup +165.1 ps and hold +4.1 ps at FF, so it failed on the 5 ps hold
+target at FF.
+
+The second start of part 4 ended at 16:25 with 14 steps passed and 2 failed::
+
+    tile_layout PASS 0 min       tile_views PASS 0 min       tile_checks PASS 1 min
+    tile_bitslice PASS 0 min     tile_scan PASS 1 min        tile_signoff PASS 10 min
+    tile_view_check PASS 1 min   top_layout PASS 30 min      top_checks PASS 0 min
+    top_scan PASS 2 min          top_signoff FAIL 32 min     flat_timing FAIL 5 min
+    four_state PASS 0 min        check_tests PASS 9 min      views PASS 9 min
+    top_view_check PASS 0 min
+
+``top_layout`` made only eco3, and the tile's layout and views steps took part 1's. The
+bit-slice check found 2,176 registers, the worst 0.000 um from its site, and the scan
+simulation shifted the tile's chain of 2,853 flops and the top's four chains (6,294, 87,
+17,118 and 17,118 flops). ``make check-tests`` passed its four scripts (12, 4, 3 and 4
+cases), the top's model check among them. ``make views`` wrote 21 files and passed all
+17 read-back sessions, and the top's SS and FF models agreed with the signed-off netlist
+and SPEF within 0.0 ps over 687 figures each (``make top-view-check``).
+
+A sign-off of the same eco3 databases with the pending list of this record (16:04,
+``-j 4``, own output folder) was started to show the list's effect, and was still running when this record was written.
+
+Changes since clean run 3
+-------------------------
+
+The STATUS fix (9da2f18) is the run's only RTL change after freeze. The locked top bench,
+copied unchanged, reads STATUS as 24 solves end. On the RTL before the fix its
+``regs_under_traffic`` run failed with 5 errors (``signoff run --only bench``, own output
+folder)::
+
+    ERROR at cycle 21038: STATUS reads 000c0005 after solve 13, busy low with the solve not counted
+    BENCH FAIL: 5 errors
+
+With the fix it passed in 53,269 cycles (17 reads with busy high and 7 with busy low), and
+``--only lock,design,bench,coverage,mutants`` passed, mutants 2 of 2.
+
+The top's timing models are now corrected as the tile's are (fde589b). On this run's eco2
+database the uncorrected models were optimistic against the signed-off netlist and SPEF by
+9.2 to 41.6 ps on input hold at SS and 5.4 to 26.6 ps at FF, and the FF model's outputs
+were up to 16.0 ps off, 59 of 71 over 3 ps. The corrected models read 0.0 ps at both
+corners over 687 figures, and ``tests/checks/run_top_view.sh`` failed the missing model,
+a 10 ps hold shift and the uncorrected model, and passed the corrected one (4 of 4). Those
+figures were taken in a separate folder on eco2's database, before eco3.
+
+Weaknesses
+----------
+
+- ``flow/top/eco.tcl`` does not read its router's final count. eco1 wrote 302 violations,
+  which eco2 cleared.
+- The ECO rounds choose their reference pins with both corners loaded, and sign-off at FF
+  chose another pin. That is the cause of the hold miss as far as it was read, and it is
+  not mended.
+- ``make top-checks`` leaves delay cells of the ECO stages out of its hold-cell count.
+- The port trees' 80 um split puts far registers on a light leaf of their own, which runs
+  early. eco3 repairs the result, not the clock tree stage.
+- ``flow/top/port_skew.tcl`` repeats the loading steps of ``flow/top/eco.tcl``, and
+  ``flow/views/model_fix.tcl`` the correction of ``flow/tile/views.tcl``, because a change to
+  those two files would rebuild the ECO rounds and the tile's views. ``flow/top/view_check.tcl``
+  repeats much of ``flow/tile/view_check.tcl``.
+- SRAM clock arrivals were not measured in this run.

@@ -7,12 +7,12 @@ integrates the 576 visibilities in six 256 x 64 SRAMs, and solves one phase gain
 by a Jacobi iteration with a Booth radix-4 complex MAC and a CORDIC. The chip places two
 copies of the top, one per polarization.
 
-![Routed top: tiles, spine, SRAMs and solver](runs/top-floorplan.png)
+![Routed top: tiles, spine, SRAMs and solver](runs/signoff-clean-4.png)
 
-The routed top, 676.944 x 145.260 um: two rows of six tiles, the spine between them with
+The routed top, 669.168 x 145.260 um: two rows of six tiles, the spine between them with
 its six stops, the ingest at the west end, and at the east end the two SRAM columns with
 the visibility accumulator, the solver and its multiply-accumulate, and the register
-port. Made by `flow/floorplan_picture.py` from the DEF of clean run 2 (eco2).
+port. Made by `flow/floorplan_picture.py` from the DEF of clean run 4 (eco3).
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports
 and registers in [doc/interface.rst](doc/interface.rst), its hand-off in
@@ -21,41 +21,45 @@ and registers in [doc/interface.rst](doc/interface.rst), its hand-off in
 
 Clean sign-off run 2 (`make signoff` on a clean clone of commit 7fe4298, recorded in
 [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)) gave SIGNOFF PASS at `xcor_tile`
-and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit.
+and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit,
+and it stays the signed-off release.
 
-The main branch now holds the work of release 1.1 (Releases, below), which is not
-signed off. Its latest finished sign-off, of clean run 4's eco2 (runs/signoff-clean-4.rst),
-failed at the top on port skew alone, and its open items stand in signoff/pending.
+The main branch holds the work of release 1.1 (Releases, below), which is not signed
+off. Its clean sign-off run 4 ([runs/signoff-clean-4.rst](runs/signoff-clean-4.rst))
+gave SIGNOFF PASS at `xcor_tile`, `--release` included, and SIGNOFF FAIL at `xcor_top`
+on one goal of the release alone: hold +4.1 ps at FF against +5 ps. That miss stands in
+signoff/pending.
 
 ## Targets and results
 
-Figures name the run that gave them. "clean run 2" is `make signoff` on a clean clone of
-commit 7fe4298 (release 1.0), recorded in runs/signoff-clean-2.rst.
+Figures name the run that gave them. "clean run 4" is `make signoff` in a clean clone of
+the release 1.1 sources (layout sources of commit 73c651a), recorded in
+runs/signoff-clean-4.rst. Release 1.0's figures are in runs/signoff-clean-2.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | clean run 2 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | clean run 2 |
-| compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +100.7 ps, routed and extracted | clean run 2 |
-| hold, tile | met at FF with 8 ps uncertainty | +14.4 ps | clean run 2 |
-| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +2.4 ps, on the ingest's clock-gate enable; the MAC's worst endpoint +21.0 ps (flat timing at SS, read once with an extra report on the run's netlists and SPEF) | clean run 2 |
-| hold, top | met at FF | +10.9 ps at FF, +5.7 ps at SS | clean run 2 |
-| flat timing across the hierarchy | met at SS and FF, every net annotated | 312,147 of 312,147 nets annotated; setup +4.2 ps at SS, hold +10.1 ps at FF | clean run 2 (`make flat-timing`) |
-| port skew, top | within 5% of the period (47 ps) at every corner | 44.1 ps at SS, 39.7 ps at TT, 35.5 ps at FF, 294 port registers | clean run 2 |
-| register clock | 200 MHz, asynchronous | met; crossings listed and proved by structure | clean run 2 |
-| solver iteration | at most 2,000 cycles | 1,059 cycles | top bench, test=workload, clean run 2 |
-| static IR drop | tile 1%, top 2% of the supply | tile 0.52%; top 1.98% on VSS (13.9 mV), 1.40% on VDD | clean run 2 |
-| power | | 233.6 mW at TT on the workload (estimate, typical-only SRAMs) | clean run 2 |
-| SLVT share | at most 25% at each level | tile 0.1%; top 16.0% of 45,651 cells | tile route 2, clean run 2 (`make top-checks`) |
-| die area | tile 5,300 um2, top 98,400 um2 | tile 5,292.5 um2 (89.1 x 59.4 um); top 98,332.9 um2 (676.944 x 145.260 um) | clean run 2 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | clean run 4 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, on the release's hold goal alone (below) | clean run 4 |
+| compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +46.4 ps, routed and extracted | clean run 4 |
+| hold, tile | met at FF with 8 ps uncertainty | +10.9 ps | clean run 4 |
+| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +20.8 ps at SS over every endpoint, the MAC's included | clean run 4 |
+| hold, top | met at FF | +4.1 ps at FF (`in_data[128]`), +14.8 ps at SS; the release's goal of +5 ps is missed | clean run 4 |
+| flat timing across the hierarchy | met at SS and FF, every net annotated | 303,657 of 303,657 nets annotated; setup +20.8 ps and hold +14.8 ps at SS, setup +165.1 ps and hold +4.1 ps at FF, under the release's 5 ps | clean run 4 (`make flat-timing`) |
+| port skew, top | within 5% of the period (47 ps) at every corner | 29.5 ps at SS, 26.6 ps at TT, 25.7 ps at FF, 292 port registers | clean run 4 |
+| register clock | 200 MHz, asynchronous | met; crossings listed and proved by structure | clean run 4 |
+| solver iteration | at most 2,000 cycles | 1,058 cycles | top bench, test=workload, clean run 4 |
+| static IR drop | tile 1%, top 2% of the supply | tile 0.50%; top 1.41% | clean run 4 |
+| power | | 226.6 mW at TT on the workload (estimate, typical-only SRAMs) | clean run 4 |
+| SLVT share | at most 25% at each level | tile 0.1%; top 15.5% of 35,073 cells | tile route 2, clean run 4 (`make top-checks`) |
+| die area | tile 5,300 um2, top 98,400 um2 | tile 5,292.5 um2 (89.1 x 59.4 um); top 97,203.3 um2 (669.168 x 145.260 um) | clean run 4 |
 | tile floorplan | 56% utilization, about 3:2, ports on the south edge | 55.5% placed, 1.50, ports on M5 on the south edge | tile placement 1 |
-| reserved M6 band | a third of the M6 tracks over each tile free for the top | abstract free of M6 below 19.8 um of 59.4; no top supply shape on M6 over a tile | clean run 2 (`make top-checks`) |
-| bit slices | every scripted register within 1 um of its site in the routed tile | 2,176 registers, worst 0.000 um | clean run 2 |
-| top floorplan | two rows of six tiles, plain channels at most 12 um, SRAMs and solver east, ingest west, gains and registers east | channels 6.04 um between tiles and to the SRAMs; all pin sides as planned | clean run 2 (`make top-checks`) |
-| scan | full scan at both levels | tile: one chain of 2,853 flops; top: chains of 6,294 and 87 own flops and two of 17,118 through the tiles, all shifted on the routed netlists | clean run 2 |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 98.9% and 98.4% with one written exclusion | clean run 2 |
-| cells, tile | estimate 23,000; plan 18,726, the synthesized count (ceiling 46,000) | 18,726 synthesized, 22,204 placed with the tree and repair cells | clean run 2 |
-| cells, top's own logic | estimate 19,000; plan 38,296, the synthesized count (ceiling 38,000; the bar is 1.5 times it) | 38,296 synthesized, 45,651 placed with ties, the tree, hold and ECO cells | clean run 2 |
+| reserved M6 band | a third of the M6 tracks over each tile free for the top | abstract free of M6 below 19.8 um of 59.4; no top supply shape on M6 over a tile | clean run 4 (`make top-checks`) |
+| bit slices | every scripted register within 1 um of its site in the routed tile | 2,176 registers, worst 0.000 um | clean run 4 |
+| top floorplan | two rows of six tiles, plain channels at most 12 um, SRAMs and solver east, ingest west, gains and registers east | channels 6.04 um between tiles and to the SRAMs; all pin sides as planned | clean run 4 (`make top-checks`) |
+| scan | full scan at both levels | tile: one chain of 2,853 flops; top: chains of 6,294 and 87 own flops and two of 17,118 through the tiles, all shifted on the routed netlists | clean run 4 |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 98.9% and 98.4% with one written exclusion | clean run 4 |
+| cells, tile | estimate 23,000; plan 18,726, the synthesized count (ceiling 46,000) | 18,726 synthesized, 22,378 placed with the tree and repair cells | clean run 4 |
+| cells, top's own logic | estimate 19,000; plan 38,296, the synthesized count (ceiling 38,000; the bar is 1.5 times it) | 32,634 synthesized, 35,073 placed with ties, the tree, hold and ECO cells | clean run 4 |
 
 Every top figure that involves the SRAMs rests on their typical-only model (10% derate)
 and is an estimate. The planned sizes are derived unit by unit in the specification
@@ -142,38 +146,38 @@ threads (runs/top-repeat.rst).
 
 Release 1.1 takes out logic that the function does not need and moves the hold repair to
 its cause, with the same function and the same targets (doc/design_review.rst, CG1 to
-CG10; specification, Planned size). It has no release commit yet. Its latest sign-off is
-top route 8 (runs/top-route-8.rst), commit 92b7a53 built from its clock tree on, which
-failed at the top on two misses only: 76.9 ps of clock slew at TT on
-`u_solver/gain_valid`, a port register 104 um from its leaf that the clock tree stage did
-not split, and hold of +4.5 ps at SS against the goal of +5 ps, on a port path that the
-ECO had repaired against a stale reference pin. Commit 61cf83d mends both and is not yet
-signed off. The tile of the same commit passed in a clean clone, `--release` included.
+CG10; specification, Planned size). It has no release commit yet. Its clean sign-off run 4
+(runs/signoff-clean-4.rst) built the layout sources of commit 73c651a; the commits after it
+change only records, documents and the pending list. The tile passed, `--release`
+included. The top failed on its hold goal alone, +4.1 ps at FF against +5 ps on
+`in_data[128]`, which stands in signoff/pending. Its first finished sign-off, of eco2,
+had failed on port skew (52.6 ps at SS), which the port-skew repair eco3 brought to
+29.5 ps.
 
-| figure | release 1.0 (clean run 2) | target of release 1.1 | top route 8 |
+| figure | release 1.0 (clean run 2) | target of release 1.1 | clean run 4 |
 |---|---|---|---|
-| `synth_cells`, top | 38,296 | at most 34,000 | 32,619 |
-| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,340.9 |
-| top's own placed cells | 45,651 | at most 38,000 | 35,450 |
-| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,125 |
+| `synth_cells`, top | 38,296 | at most 34,000 | 32,634 |
+| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,315.9 |
+| top's own placed cells | 45,651 | at most 38,000 | 35,073 |
+| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,005, and 2 delay cells of eco3 that the count leaves out |
 | `power_mw`, TT, workload | 233.6 | at most 230 | 226.6 (estimate) |
-| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +20.4 / +20.4 ps |
-| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | +4.5 / +4.5 ps at SS |
-| port-register skew | 44.1 ps | at most 42 ps | 36.2 ps |
+| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +20.8 / +20.8 ps |
+| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | +4.1 / +4.1 ps at FF |
+| port-register skew | 44.1 ps | at most 42 ps | 29.5 ps |
 | static IR drop, top | 1.98% | at most 1.90% | 1.41% (estimate) |
-| worst slew at SS | 0.5 ps under 320 ps | at least 10 ps under | 24 ps under 310 ps |
-| worst clock-pin slew at TT | | at most 55 ps | 76.9 ps |
+| worst slew at SS | 0.5 ps under 320 ps | at least 10 ps under | 19.6 ps under 310 ps |
+| worst clock-pin slew at TT | | at most 55 ps | 43.3 ps |
 | die area | 98,332.9 um2 | at most 98,400 um2 | 97,203.3 um2 |
 
 The numeric targets are goals in signoff/xcor_top.toml, the slew target is the SDC's
 310 ps limit (`set_max_transition`), and the hold-cell and flat-timing targets are held by
-`make top-checks` and `make flat-timing`. Every miss in the table is listed with its cause
-in signoff/pending. On the synthesized netlist at TT, `make store-power` gives the result
-store 2.76 mW before its clock gate and 0.018 mW after (estimates without clock tree or
-parasitics). Flat timing counts the port budgets from the reference pins of the top's own
-sign-off run, and equals it on top route 8. The tile's timing views agree with its
-netlist within 0.9 ps (`make tile-view-check`), and the clock tree stage runs in one
-thread.
+`make top-checks` and `make flat-timing`. On the synthesized netlist at TT, `make
+store-power` gives the result store 2.76 mW before its clock gate and 0.018 mW after
+(estimates without clock tree or parasitics). Flat timing counts the port budgets from the
+reference pins of the top's own sign-off run. The timing models of both levels agree with
+their netlists within 3 ps (`make tile-view-check`, `make top-view-check`), and the clock
+tree stage runs in one thread. A clone of the same sources at six threads gave the same
+global-route report as clean run 4 at eight.
 
 ## RTL freeze
 
