@@ -6,18 +6,18 @@ eight threads (``NUM_CORES = 8``), in four parts, because the sources changed wh
 ran. Every stage depends on a stamp of its inputs' content, so each part took the stages
 of the one before as built wherever their inputs were unchanged.
 
-=====  ===============  =======  =====================================================
-part   started (UTC)    commit   what ran
-=====  ===============  =======  =====================================================
-1      10:06            d970987  ``make tile-final`` and ``make tile-views``; the tile's
-                                 inputs are the same at every later commit
-2      10:10            b808c2d  ``make top-synth``, beside part 1
-3      10:56            b808c2d  ``make signoff RECORD=1``: tile steps and sign-off,
-                                 the top to eco2 and its sign-off, stopped after it
-4      14:19 / 14:59    a55dfc9, ``make signoff RECORD=1`` again, with the port-skew
-                        73c651a  repair eco3 (below); the first start was stopped
-                                 after its sign-off found eco3's two faults
-=====  ===============  =======  =====================================================
+=====  ===============  ========  =====================================================
+part   started (UTC)    commit    what ran
+=====  ===============  ========  =====================================================
+1      10:06            d970987   ``make tile-final`` and ``make tile-views``; the tile's
+                                  inputs are the same at every later commit
+2      10:10            b808c2d   ``make top-synth``, beside part 1
+3      10:56            b808c2d   ``make signoff RECORD=1``: tile steps and sign-off,
+                                  the top to eco2 and its sign-off, stopped after it
+4      14:19 / 14:59    a55dfc9,  ``make signoff RECORD=1`` again, with the port-skew
+                        73c651a   repair eco3 (below); the first start was stopped
+                                  after its sign-off found eco3's two faults
+=====  ===============  ========  =====================================================
 
 A second clone of b808c2d built the same top at six threads from 11:01 as a fallback.
 Its global route gave the same report as this run's (setup -32.29 ps, TNS -138.70 ps,
@@ -164,7 +164,9 @@ cases), the top's model check among them. ``make views`` wrote 21 files and pass
 and SPEF within 0.0 ps over 687 figures each (``make top-view-check``).
 
 A sign-off of the same eco3 databases with the pending list of this record (16:04,
-``-j 4``, own output folder) was started to show the list's effect, and was still running when this record was written.
+``-j 4``, own output folder) showed the list's effect. It gave SIGNOFF OPEN with 29
+checks passed, ``goals`` open on ``hold_slack_ns`` alone, and ``record`` passed against the
+runs/signoff.csv of this record.
 
 Changes since clean run 3
 -------------------------
