@@ -182,7 +182,7 @@ folder)::
 With the fix it passed in 53,269 cycles (17 reads with busy high and 7 with busy low), and
 ``--only lock,design,bench,coverage,mutants`` passed, mutants 2 of 2.
 
-The top's timing models are now corrected as the tile's are (fde589b). On this run's eco2
+The top's timing models are now corrected as the tile's are (5908845). On this run's eco2
 database the uncorrected models were optimistic against the signed-off netlist and SPEF by
 9.2 to 41.6 ps on input hold at SS and 5.4 to 26.6 ps at FF, and the FF model's outputs
 were up to 16.0 ps off, 59 of 71 over 3 ps. The corrected models read 0.0 ps at both
