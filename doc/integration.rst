@@ -586,7 +586,10 @@ Open items and estimates
 ------------------------
 
 Release 1.0 is signed off at both levels, and the figures of these notes are its own
-unless a section says otherwise. The release 1.1 work on the main branch is not signed
+unless a section says otherwise. Its STATUS busy and its Liberty models of both levels
+differ from these notes' descriptions, which are of the main branch: the README's
+Releases section says how, and that its models must not be used for hold timing. The
+release 1.1 work on the main branch is not signed
 off, and its open items stand in ``signoff/pending``. Its clean sign-off run 4 missed only
 the release's hold goal at the top, +4.1 ps at FF against +5 ps. Clean sign-off run 2 gave SIGNOFF
 PASS at ``xcor_tile`` (27 checks) and ``xcor_top`` (29 checks), ``signoff run

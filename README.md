@@ -124,6 +124,11 @@ sets no patience, and these points stand on the random runs.
 |---|---|---|
 | 1.0 | 7fe4298 | [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst), clean sign-off run 2 |
 
+Release 1.0 reports STATUS busy low for one `clk` cycle before `solves` counts the
+finished solve, and its Liberty models of both levels (`xcor_tile_*.lib`, `xcor_top_*.lib`)
+are uncorrected `write_timing_model` output, optimistic for hold, so they must not be used
+for hold timing. Both are mended on the main branch.
+
 Release 1.0's clean `make signoff` (clean run 2) passed at both levels with every own
 script, and `signoff run --release` then gave SIGNOFF PASS on both levels on that run's
 databases. The same run built the hand-off views with `make views` and read each one back.
@@ -185,10 +190,13 @@ RTL freeze was declared before the closure runs. The last RTL change moved the
 bank-range assertion from the tile's port to the spine stop that drives it, after the
 top's gate-level runs had failed on it from random starts. An RTL change after freeze
 needs a reason from a report, a review or a failing test. Release 1.0 made none. The
-work of release 1.1 made two, each with its reason in the design review: the ring clock
-gates and alternating-polarity rings (rows CG1 to CG9, commit 3a918d6), and the result
-store's clock gate (row CG10, commit ff10b2f), for the requirements' clock gating and the
-power target.
+work of release 1.1 made three. Two have their reason in the design review: the ring
+clock gates and alternating-polarity rings (rows CG1 to CG9, commit 3a918d6), and the
+result store's clock gate (row CG10, commit ff10b2f), for the requirements' clock gating
+and the power target. The third, commit 9da2f18, reports STATUS busy as `solver_busy ||
+busy_previous` in `rtl/xcor_regport.sv`; its reason is a failing test, the top testbench's
+`regs_under_traffic` run, which reads STATUS as solves end and failed on the earlier RTL
+because busy read low one cycle before the solve was counted.
 
 At freeze the placed tile is 89.1 x 59.4 um (5,292.5 um2, core 86.94 x 57.24 um) at 56%
 utilization, and the top die that it gives is 676.944 x 145.260 um, 98,332.9 um2.
