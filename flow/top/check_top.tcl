@@ -627,11 +627,12 @@ check slvt {
   }
 }
 
-# hold cells, counted by the names that hold repair gives them
+# hold cells, counted by the names that hold repair and the ECO rounds give them: hold (repair_timing),
+# eco_hold_ (eco.tcl), port_skew_hold_ (port_skew.tcl) and port_hold_ (port_hold.tcl)
 check hold_cells {
   set hold_cells 0
   foreach inst [$block getInsts] {
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^(hold|eco_hold_|port_skew_hold_|port_hold_)\d+$} [$inst getName]]} {
       incr hold_cells
     }
   }

@@ -116,6 +116,19 @@ switch $::env(EDIT) {
     }
     puts "bad_edit: $swapped solver cells swapped to SLVT"
   }
+  hold_cells_over {
+    # 1,501 unplaced delay cells under the four names that the count takes, over the limit of 1,500 on
+    # a placed database, which has none yet
+    set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+    set made 0
+    foreach {prefix count} {hold 400 eco_hold_ 400 port_skew_hold_ 400 port_hold_ 301} {
+      for {set i 1} {$i <= $count} {incr i} {
+        odb::dbInst_create $block $master $prefix[expr {900000 + $i}]
+        incr made
+      }
+    }
+    puts "bad_edit: $made delay cells made"
+  }
   default {
     error "no edit $::env(EDIT)"
   }
@@ -136,6 +149,7 @@ cases=(
     "vdd_m8_removed|supply_straps|^FAIL supply_straps: VDD has no strap on M8"
     "strap_in_band|tile_band|^FAIL tile_band: 1 supply shapes of the top on M6"
     "solver_slvt|slvt|^FAIL slvt: SLVT"
+    "hold_cells_over|hold_cells|^FAIL hold_cells: 1501 hold cells, limit 1500"
     "max_layer_m8|layer_settings|^FAIL layer_settings: MAX_ROUTING_LAYER is M8"
     "missing_database|database|^FAIL database: cannot read"
     "wire_on_m4||^signal_layers: 1 signal nets .* highest M4"
