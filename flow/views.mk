@@ -1,5 +1,5 @@
 VIEWS_DIR ?= $(CURDIR)/build/views
-TOP_FINAL_RESULTS ?= $(CURDIR)/build/top/results/asap7/xcor_top/eco3
+TOP_FINAL_RESULTS ?= $(CURDIR)/build/top/results/asap7/xcor_top/eco4
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_READ = $(VIEWS_DIR)/read
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)

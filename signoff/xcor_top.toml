@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/results/asap7/xcor_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/xcor_top/eco3/6_final.odb"
-gds = "build/top/results/asap7/xcor_top/eco3/6_final.gds"
+odb = "build/top/results/asap7/xcor_top/eco4/6_final.odb"
+gds = "build/top/results/asap7/xcor_top/eco4/6_final.gds"
 
 # release 1.1: each electrical bar with its reason in the SDC, and the figures that the release improves
 [timing]

@@ -69,9 +69,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha
 # the last setup, hold and slew misses are mended on the routed database by flow/top/eco.tcl in two
 # rounds, whose reports and GDS come from the flow's final steps: eco1 on the routed base, and eco2 on
 # eco1 with the parasitics extracted from it, since eco1's new nets had none while it repaired; eco3
-# (flow/top/port_skew.tcl) then gives early port registers a clock buffer of their own, and is the
-# signed-off database
-TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco3
+# (flow/top/port_skew.tcl) then gives early port registers a clock buffer of their own, and eco4
+# (flow/top/port_hold.tcl) gives input paths delay cells where hold, read against sign-off's reference
+# pin at each corner, is under its margin; eco4 is the signed-off database
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/xcor_top/eco4
 
 define top_eco_round
 $(eval $(call top_stamp,$(2),$(TOP_WORK)/results/asap7/xcor_top/$(1)/6_final.gds flow/top/eco.tcl,none))
@@ -88,12 +89,21 @@ $(eval $(call top_eco_round,eco1,eco2))
 
 $(eval $(call top_stamp,eco3,$(TOP_WORK)/results/asap7/xcor_top/eco2/6_final.gds flow/top/port_skew.tcl,none))
 
-$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco3.sha
+$(TOP_WORK)/results/asap7/xcor_top/eco3/6_final.gds: $(TOP_STAMPS)/eco3.sha
 	mkdir -p $(@D)
 	$(TOP_LAYOUT_FLOW) FLOW_VARIANT=eco3 ECO_SOURCE=eco2 run RUN_SCRIPT=$(CURDIR)/flow/top/port_skew.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	$(TOP_LAYOUT_FLOW) FLOW_VARIANT=eco3 do-6_report do-gds
+
+$(eval $(call top_stamp,eco4,$(TOP_WORK)/results/asap7/xcor_top/eco3/6_final.gds flow/top/port_hold.tcl,none))
+
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco4.sha
+	mkdir -p $(@D)
+	$(TOP_LAYOUT_FLOW) FLOW_VARIANT=eco4 ECO_SOURCE=eco3 run RUN_SCRIPT=$(CURDIR)/flow/top/port_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	$(TOP_LAYOUT_FLOW) FLOW_VARIANT=eco4 do-6_report do-gds
 
 .PHONY: top-eco
 top-eco: $(TOP_FINAL_RESULTS)/6_final.gds

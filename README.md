@@ -82,7 +82,7 @@ every level. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make tile-view-check` | the tile's SS and FF models against its signed-off netlist and SPEF, port by port |
 | `make top-view-check` | the top's SS and FF models against its signed-off netlist and SPEF, port by port (also run by `make views`) |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top by stage |
-| `make top-eco` | the two ECO rounds on the routed top (`flow/top/eco.tcl`, eco1 and eco2) and the port-skew repair (`flow/top/port_skew.tcl`, eco3), which is the top's final database |
+| `make top-eco` | the two ECO rounds on the routed top (`flow/top/eco.tcl`, eco1 and eco2), the port-skew repair (`flow/top/port_skew.tcl`, eco3) and the input hold repair (`flow/top/port_hold.tcl`, eco4), which is the top's final database |
 | `make top-checks`, `make tile-checks`, `make tile-bitslice-check` | the floorplan, layer, Vt and bit-slice targets |
 | `make flat-timing` | the top and its twelve tiles in one OpenSTA session, at SS and at FF |
 | `make scan-tile`, `make scan-top` | the scan shift simulation through every chain of the routed netlists |
