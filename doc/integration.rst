@@ -498,7 +498,7 @@ Views
 -----
 
 ``make views`` writes the views of both levels from their final databases, the top's
-being that of its second ECO round, and reads every view back in sessions of their
+being that of its last ECO stage (eco4), and reads every view back in sessions of their
 own. The top's timing views take the tiles from the tile's own Liberty models and
 the SRAM from its typical-only model, which the SDC derates by 10%.
 
@@ -589,9 +589,8 @@ Release 1.0 is signed off at both levels, and the figures of these notes are its
 unless a section says otherwise. Its STATUS busy and its Liberty models of both levels
 differ from these notes' descriptions, which are of the main branch: the README's
 Releases section says how, and that its models must not be used for hold timing. The
-release 1.1 work on the main branch is not signed
-off, and its open items stand in ``signoff/pending``. Its clean sign-off run 4 missed only
-the release's hold goal at the top, +4.1 ps at FF against +5 ps. Clean sign-off run 2 gave SIGNOFF
+release 1.1 work on the main branch passed sign-off at both levels in clean sign-off run 4,
+``--release`` included, and ``signoff/pending`` is empty. Clean sign-off run 2 gave SIGNOFF
 PASS at ``xcor_tile`` (27 checks) and ``xcor_top`` (29 checks), ``signoff run
 --release`` passed on both, and flat timing across the hierarchy annotated every net and
 met timing at SS and FF (setup +4.2 ps and hold +8.6 ps at SS, hold +10.1 ps at FF).

@@ -765,9 +765,14 @@ in top route 8, where it and ``u_ingest/bus_valid`` (67 um) met the slew limit. 
 split in top route 7c, it landed within 6 ps of the other gains registers.
 
 The ECO times the ports from the register nearest the mean clock arrival on the routed
-parasitics, as sign-off does at each corner. The pin chosen in the clock tree stage on
-placement estimates was 59 ps early at SS on the routed database of top route 8, so its
-ECO repaired the ports' hold against the wrong pin.
+parasitics. The pin chosen in the clock tree stage on placement estimates was 59 ps early
+at SS on the routed database of top route 8, so its ECO repaired the ports' hold against
+the wrong pin. Sign-off takes the pin at each corner in a session of its own, while the
+ECO rounds load the slow and the fast corner together and take the register nearest the
+mean at both. On the eco3 database of clean sign-off run 4 their pin's early arrival
+differed from sign-off's by -1.44 ps at FF and +6.48 ps at SS. The last ECO stage, eco4
+(``flow/top/port_hold.tcl``), therefore reads each input path's hold with that difference
+added, and gives the data pins under 8 ps a delay cell.
 
 The builder clusters the tiles' clock pins in groups of up to four and drives each
 group from one buffer, up to 144 um from a pin, which gave slews of 20 to 241 ps at

@@ -43,6 +43,7 @@ top route 9 eco2   GDS, ECO     +20.7 ps  0 ps      +5.9 ps   0         0      5
 clean run 4 grt    global (f)   -32.3 ps  -139 ps   --        0         --     --          signoff-clean-4.rst
 clean run 4 eco2   GDS, ECO     +17.4 ps  0 ps      +6.6 ps   0         0      5,316       signoff-clean-4.rst
 clean run 4 eco3   GDS, ECO     +20.8 ps  0 ps      +4.1 ps   0         0      5,316       signoff-clean-4.rst
+clean run 4 eco4   GDS, ECO     +20.9 ps  0 ps      +6.9 ps   0         0      5,316       signoff-clean-4.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.

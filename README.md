@@ -12,7 +12,7 @@ copies of the top, one per polarization.
 The routed top, 669.168 x 145.260 um: two rows of six tiles, the spine between them with
 its six stops, the ingest at the west end, and at the east end the two SRAM columns with
 the visibility accumulator, the solver and its multiply-accumulate, and the register
-port. Made by `flow/floorplan_picture.py` from the DEF of clean run 4 (eco3).
+port. Made by `flow/floorplan_picture.py` from the DEF of clean run 4 (eco4).
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports
 and registers in [doc/interface.rst](doc/interface.rst), its hand-off in
@@ -24,33 +24,32 @@ Clean sign-off run 2 (`make signoff` on a clean clone of commit 7fe4298, recorde
 and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit,
 and it stays the signed-off release.
 
-The main branch holds the work of release 1.1 (Releases, below), which is not signed
-off. Its clean sign-off run 4 ([runs/signoff-clean-4.rst](runs/signoff-clean-4.rst))
-gave SIGNOFF PASS at `xcor_tile`, `--release` included, and SIGNOFF FAIL at `xcor_top`
-on one goal of the release alone: hold +4.1 ps at FF against +5 ps. That miss stands in
-signoff/pending.
+The main branch holds the work of release 1.1 (Releases, below). Its clean sign-off
+run 4 ([runs/signoff-clean-4.rst](runs/signoff-clean-4.rst)) gave SIGNOFF PASS at
+`xcor_tile` and at `xcor_top`, `signoff run --release` included at both levels, and
+every own script of the run passed. signoff/pending is empty.
 
 ## Targets and results
 
 Figures name the run that gave them. "clean run 4" is `make signoff` in a clean clone of
-the release 1.1 sources (layout sources of commit 73c651a), recorded in
-runs/signoff-clean-4.rst. Release 1.0's figures are in runs/signoff-clean-2.rst.
+the release 1.1 sources (layout sources of commit 4911576), recorded in
+runs/signoff-clean-4.rst; its top figures are those of its last part, on eco4. Release 1.0's figures are in runs/signoff-clean-2.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | clean run 4 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, on the release's hold goal alone (below) | clean run 4 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS | clean run 4 |
 | compute clock, tile | 941 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +46.4 ps, routed and extracted | clean run 4 |
 | hold, tile | met at FF with 8 ps uncertainty | +10.9 ps | clean run 4 |
-| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +20.8 ps at SS over every endpoint, the MAC's included | clean run 4 |
-| hold, top | met at FF | +4.1 ps at FF (`in_data[128]`), +14.8 ps at SS; the release's goal of +5 ps is missed | clean run 4 |
-| flat timing across the hierarchy | met at SS and FF, every net annotated | 303,657 of 303,657 nets annotated; setup +20.8 ps and hold +14.8 ps at SS, setup +165.1 ps and hold +4.1 ps at FF, under the release's 5 ps | clean run 4 (`make flat-timing`) |
-| port skew, top | within 5% of the period (47 ps) at every corner | 29.5 ps at SS, 26.6 ps at TT, 25.7 ps at FF, 292 port registers | clean run 4 |
+| compute clock, top | 941 ps at SS, and at least 15 ps of slack in the solver's MAC | setup +20.9 ps at SS over every endpoint, the MAC's included | clean run 4 |
+| hold, top | met at FF | +6.9 ps at FF, +15.8 ps at TT, +15.1 ps at SS | clean run 4 |
+| flat timing across the hierarchy | met at SS and FF, every net annotated | 303,660 of 303,660 nets annotated; setup +20.9 ps and hold +15.1 ps at SS, setup +167.0 ps and hold +6.9 ps at FF | clean run 4 (`make flat-timing`) |
+| port skew, top | within 5% of the period (47 ps) at every corner | 29.9 ps at SS, 26.9 ps at TT, 26.1 ps at FF, 292 port registers | clean run 4 |
 | register clock | 200 MHz, asynchronous | met; crossings listed and proved by structure | clean run 4 |
 | solver iteration | at most 2,000 cycles | 1,058 cycles | top bench, test=workload, clean run 4 |
 | static IR drop | tile 1%, top 2% of the supply | tile 0.50%; top 1.41% | clean run 4 |
 | power | | 226.6 mW at TT on the workload (estimate, typical-only SRAMs) | clean run 4 |
-| SLVT share | at most 25% at each level | tile 0.1%; top 15.5% of 35,073 cells | tile route 2, clean run 4 (`make top-checks`) |
+| SLVT share | at most 25% at each level | tile 0.1%; top 15.4% of 35,076 cells | tile route 2, clean run 4 (`make top-checks`) |
 | die area | tile 5,300 um2, top 98,400 um2 | tile 5,292.5 um2 (89.1 x 59.4 um); top 97,203.3 um2 (669.168 x 145.260 um) | clean run 4 |
 | tile floorplan | 56% utilization, about 3:2, ports on the south edge | 55.5% placed, 1.50, ports on M5 on the south edge | tile placement 1 |
 | reserved M6 band | a third of the M6 tracks over each tile free for the top | abstract free of M6 below 19.8 um of 59.4; no top supply shape on M6 over a tile | clean run 4 (`make top-checks`) |
@@ -59,7 +58,7 @@ runs/signoff-clean-4.rst. Release 1.0's figures are in runs/signoff-clean-2.rst.
 | scan | full scan at both levels | tile: one chain of 2,853 flops; top: chains of 6,294 and 87 own flops and two of 17,118 through the tiles, all shifted on the routed netlists | clean run 4 |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 98.9% and 98.4% with one written exclusion | clean run 4 |
 | cells, tile | estimate 23,000; plan 18,726, the synthesized count (ceiling 46,000) | 18,726 synthesized, 22,378 placed with the tree and repair cells | clean run 4 |
-| cells, top's own logic | estimate 19,000; plan 38,296, the synthesized count (ceiling 38,000; the bar is 1.5 times it) | 32,634 synthesized, 35,073 placed with ties, the tree, hold and ECO cells | clean run 4 |
+| cells, top's own logic | estimate 19,000; plan 38,296, the synthesized count (ceiling 38,000; the bar is 1.5 times it) | 32,634 synthesized, 35,076 placed with ties, the tree, hold and ECO cells | clean run 4 |
 
 Every top figure that involves the SRAMs rests on their typical-only model (10% derate)
 and is an estimate. The planned sizes are derived unit by unit in the specification
@@ -147,28 +146,27 @@ VSS 0.02 points under its share. The routed top does not repeat exactly from run
 because the clock tree stage gives different trees from the same placement at eight
 threads (runs/top-repeat.rst).
 
-### Release 1.1, not yet released
+### Release 1.1
 
 Release 1.1 takes out logic that the function does not need and moves the hold repair to
 its cause, with the same function and the same targets (doc/design_review.rst, CG1 to
-CG10; specification, Planned size). It has no release commit yet. Its clean sign-off run 4
-(runs/signoff-clean-4.rst) built the layout sources of commit 73c651a; the commits after it
-change only records, documents and the pending list. The tile passed, `--release`
-included. The top failed on its hold goal alone, +4.1 ps at FF against +5 ps on
-`in_data[128]`, which stands in signoff/pending. Its first finished sign-off, of eco2,
-had failed on port skew (52.6 ps at SS), which the port-skew repair eco3 brought to
-29.5 ps.
+CG10; specification, Planned size). Its clean sign-off run 4 (runs/signoff-clean-4.rst)
+built the layout sources of commit 4911576; the commits after it change only records,
+documents and the pending list. Both levels passed, `--release` included. The top's
+sign-off of eco2 had failed on port skew (52.6 ps at SS), which the port-skew repair eco3
+brought to 29.5 ps, and that of eco3 on the hold goal (+4.1 ps at FF), which the input
+hold repair eco4 brought to +6.9 ps.
 
 | figure | release 1.0 (clean run 2) | target of release 1.1 | clean run 4 |
 |---|---|---|---|
 | `synth_cells`, top | 38,296 | at most 34,000 | 32,634 |
-| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,315.9 |
-| top's own placed cells | 45,651 | at most 38,000 | 35,073 |
-| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,005, and 2 delay cells of eco3 that the count leaves out |
+| `cell_area_um2`, top | 6,407.5 | at most 5,600 | 5,316.0 |
+| top's own placed cells | 45,651 | at most 38,000 | 35,076 |
+| hold cells in the top (`make top-checks`) | about 5,400 | at most 1,500 | 1,010, the ECO stages' delay cells included |
 | `power_mw`, TT, workload | 233.6 | at most 230 | 226.6 (estimate) |
-| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +20.8 / +20.8 ps |
-| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | +4.1 / +4.1 ps at FF |
-| port-register skew | 44.1 ps | at most 42 ps | 29.5 ps |
+| setup at SS, top and flat timing | +2.4 / +4.2 ps | at least +10 ps | +20.9 / +20.9 ps |
+| hold, top and flat timing | +5.7 ps at SS | at least +5 ps | +6.9 / +6.9 ps at FF |
+| port-register skew | 44.1 ps | at most 42 ps | 29.9 ps |
 | static IR drop, top | 1.98% | at most 1.90% | 1.41% (estimate) |
 | worst slew at SS | 0.5 ps under 320 ps | at least 10 ps under | 19.6 ps under 310 ps |
 | worst clock-pin slew at TT | | at most 55 ps | 43.3 ps |
