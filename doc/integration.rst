@@ -3,15 +3,15 @@ Integration notes
 
 ``xcor_top`` is the hardened cross-correlator and phase solver of one polarization,
 and the chip places two copies of it. Each copy contains twelve instances of the
-correlator tile and six ``fakeram_256x64`` SRAMs on a die of 676.944 x 145.260 um
-(98,332.9 um\ :sup:`2`). A copy accepts at most one sample set from the ingest
+correlator tile and six ``fakeram_256x64`` SRAMs on a die of 669.168 x 145.260 um
+(97,203.3 um\ :sup:`2`). A copy accepts at most one sample set from the ingest
 every three ``clk`` cycles, sends 32 gains after each solve and has a register port
 on its own clock, as specified in the Mariazell-XCOR specification and in the
 interface document.
 
-Measured figures below name the run that made them. Most come from clean sign-off
-run 2, the ``make signoff`` of release 1.0. Figures marked as estimates rest on the SRAMs' typical-only timing model or
-on the 3 mW counted for each SRAM.
+Measured figures below name the run that made them. They are those of release 1.1,
+from clean sign-off run 4, unless a row says otherwise. Figures marked as estimates rest
+on the SRAMs' typical-only timing model or on the 3 mW counted for each SRAM.
 
 Outline and placement
 ---------------------
@@ -41,7 +41,7 @@ height is 538 rows of 0.27 um.
      - x = 576.816, y = 98.400, 51.600, 4.800
      - MY
    * - SRAMs 3 to 5 (column B)
-     - x = 654.224, y = 98.400, 51.600, 4.800
+     - x = 646.448, y = 98.400, 51.600, 4.800
      - R0
    * - accumulator, solver and register port
      - between the SRAM columns
@@ -81,7 +81,7 @@ Pins
 ----
 
 Every signal pin is a 0.24 x 0.024 um shape on the die edge. The coordinates are
-those of the routed top (clean sign-off run 2), and the abstract view holds them.
+those of the routed top (clean sign-off run 4), and the abstract view holds them.
 
 .. list-table:: Pins by edge (y or x of the pin centre, um)
    :header-rows: 1
@@ -139,7 +139,7 @@ M9.
      - Use
    * - M9 (vertical)
      - 2.0 um at 6.0 um a rail, 1 um apart
-     - block supply pins and bump feed points, 112 straps of VDD and 113 of VSS
+     - block supply pins and bump feed points, 111 straps of VDD and 112 of VSS
    * - M8 (horizontal)
      - 2.0 um at 6.0 um a rail, 1 um apart
      - block supply pins, 24 straps a rail
@@ -164,7 +164,7 @@ Bump feed points
 
 The grid analysis assumes a regular array of 16 um bumps at a 30 um pitch, 22 columns
 by 4 rows, with VDD and VSS alternating as a checkerboard. Bump (i, j) lies at
-x = 23.472 + 30 i and y = 27.630 + 30 j um (i = 0 to 21, j = 0 to 3) and carries VDD
+x = 19.584 + 30 i and y = 27.630 + 30 j um (i = 0 to 21, j = 0 to 3) and carries VDD
 where i + j is even. That gives 44 bumps a rail, and each lands on the three M9
 straps of its net under it (132 feed points a rail). The floorplan writes these feed
 points into ``signoff/xcor_top.bumps.toml``, and the block itself draws no bump or
@@ -195,16 +195,16 @@ bumps (package, bumps and the chip's own grid above M9) is outside the block's b
      - 0.63 V at SS 100 C, 0.77 V at FF 0 C
      - kit corners
    * - power on the workload at TT (estimate)
-     - 233.6 mW
-     - clean sign-off run 2
+     - 226.6 mW
+     - clean sign-off run 4
    * - of which each tile
-     - 13.88 mW
-     - tile route 2
+     - 13.91 mW
+     - clean sign-off run 4
    * - each SRAM
      - 3 mW
      - specification's figure
    * - current a rail (estimate)
-     - about 333 mA, 7.6 mA a bump
+     - about 324 mA, 7.4 mA a bump
      - from the power at 0.7 V
 
 Static IR drop
@@ -225,19 +225,19 @@ activity and 3 mW for each SRAM, so every IR figure is an estimate.
      - Run
    * - top, VDD
      - 2%
-     - 1.40% (9.8 mV)
-     - clean sign-off run 2
+     - 1.36% (9.5 mV)
+     - clean sign-off run 4
    * - top, VSS
      - 2%
-     - 1.98% (13.9 mV)
-     - clean sign-off run 2
+     - 1.41% (9.8 mV)
+     - clean sign-off run 4
    * - tile, VDD
      - 1%
-     - 0.52% (3.6 mV)
-     - tile route 2
+     - 0.50% (3.5 mV)
+     - clean sign-off run 4
 
-The worst VSS drop lies at the east end, 0.02 points under the top's share, so the
-chip's feed of the east bumps must not be weaker than the bump array assumed here.
+The worst drops of the top lie at tile 10 on VSS and at tile 1 on VDD, about 0.6 points
+(4 mV) under the top's share.
 
 Clocks and resets
 -----------------
@@ -283,24 +283,24 @@ arcs count from the clock pin and include the insertion delay.
      - FF
      - Run
    * - ``clk``, mean arrival at the registers
-     - 520.0 ps
-     - 347.1 ps
-     - clean sign-off run 2
+     - 657.2 ps
+     - 420.1 ps
+     - clean sign-off run 4
    * - ``clk``, worst port register from that mean (limit 47.05 ps)
-     - 44.1 ps
-     - 35.5 ps
-     - clean sign-off run 2, 294 port registers
+     - 29.9 ps
+     - 26.1 ps
+     - clean sign-off run 4, 292 port registers
    * - ``reg_clk``, mean arrival at the registers
-     - 173.8 ps
-     - 99.5 ps
-     - clean sign-off run 2
+     - 160.1 ps
+     - 92.5 ps
+     - clean sign-off run 4
    * - ``reg_clk``, worst port register from that mean (limit 250 ps)
-     - 8.4 ps
-     - 3.5 ps
-     - clean sign-off run 2, 81 port registers
+     - 10.2 ps
+     - 4.9 ps
+     - clean sign-off run 4, 79 port registers
 
-The clock-pin slew at TT is at most 37.4 ps against a limit of 60 ps (clean sign-off
-run 2). The port registers of ``clk`` hang from trees of their own that the flow places
+The clock-pin slew at TT is at most 43.3 ps against a limit of 60 ps (clean sign-off
+run 4). The port registers of ``clk`` hang from trees of their own that the flow places
 at the mean arrival, as described in the specification (Clock tree of the top).
 
 Resets
@@ -402,11 +402,12 @@ solve in consecutive cycles, because the output has no ready. The register maste
 holds its request, write, address and data until ``reg_ack`` is high and must wait
 for the acknowledge, whose latency is not fixed (interface document, Register port).
 
-No port path missed its budget in clean sign-off run 2. The least margins at the
-ports were +2.4 ps of setup at SS (``in_valid`` to the ingest's clock-gate enable),
-+5.7 ps of hold at SS and +10.9 ps at FF (``in_data[159]``), and +178.2 ps of output
-setup at SS (``in_ready``). These are also the block's worst setup and hold paths, so
-the ingest must hold its budget exactly.
+No port path missed its budget in clean sign-off run 4. The least margins at the
+ports were +22.7 ps of setup at SS (``in_valid`` to the ingest's clock-gate enable),
++15.1 ps of hold at SS (``in_data[117]``) and +10.6 ps at FF (``in_data[39]``), and
++239.2 ps of output setup at SS (``in_ready``). The input hold at SS is also the
+block's least at that corner. These margins are small, so the ingest must keep to its
+budget.
 
 Scan
 ----
@@ -454,7 +455,7 @@ clocks at 10 ns (100 MHz) with ``scan_en`` high.
      - 17,118
      - true
 
-The flop counts are those of clean sign-off run 2, where the scan shift simulation
+The flop counts are those of clean sign-off run 4, where the scan shift simulation
 passed through all four chains, and each tile holds 2,853 flops. The scan flop
 (``SDFHx1_ASAP7_75t_L``) has only an inverting output, which feeds the next stage's
 scan input, so a chain of odd length returns its data inverted. One load of chain 2
@@ -513,7 +514,7 @@ the SRAM from its typical-only model, which the SDC derates by 10%.
    * - layout
      - ``xcor_top.gds``
      -
-     - in KLayout, one top cell of 676.944 x 145.260 um with twelve ``xcor_tile``
+     - in KLayout, one top cell of 669.168 x 145.260 um with twelve ``xcor_tile``
        equal to the tile's own GDS, six ``fakeram_256x64`` as empty cells and no
        other empty cell
    * - abstract
@@ -585,53 +586,51 @@ fails.
 Open items and estimates
 ------------------------
 
-Release 1.0 is signed off at both levels, and the figures of these notes are its own
-unless a section says otherwise. Its STATUS busy and its Liberty models of both levels
-differ from these notes' descriptions, which are of the main branch: the README's
-Releases section says how, and that its models must not be used for hold timing. The
-release 1.1 work on the main branch passed sign-off at both levels in clean sign-off run 4,
-``--release`` included, and ``signoff/pending`` is empty. Clean sign-off run 2 gave SIGNOFF
-PASS at ``xcor_tile`` (27 checks) and ``xcor_top`` (29 checks), ``signoff run
---release`` passed on both, and flat timing across the hierarchy annotated every net and
-met timing at SS and FF (setup +4.2 ps and hold +8.6 ps at SS, hold +10.1 ps at FF).
+These notes describe release 1.1, which is signed off at both levels. Clean sign-off
+run 4 gave SIGNOFF PASS at ``xcor_tile`` (27 checks) and ``xcor_top`` (29 checks),
+``signoff run --release`` passed on both (28 and 30 checks), and ``signoff/pending`` is
+empty. Flat timing across the hierarchy annotated all 303,660 nets and met timing at SS
+and FF (setup +20.9 ps and hold +15.1 ps at SS, setup +167.0 ps and hold +6.9 ps at FF).
+Release 1.0's STATUS busy and its Liberty models of both levels differ from these
+notes' descriptions. The README's Releases section says how, and that those models must
+not be used for hold timing.
 
-The top's margins are small, and an integrator should know them.
+The top's least margins are listed below. Its setup and hold margins are small, and an
+integrator should know them.
 
-.. list-table:: Least margins of the top in clean sign-off run 2
+.. list-table:: Least margins of the top in clean sign-off run 4
    :header-rows: 1
    :widths: 30 30 40
 
    * - Figure
      - Margin
      - Where
-   * - setup at SS
-     - +2.4 ps
-     - ``in_valid`` to the ingest's clock-gate enable
-   * - hold at SS
-     - +5.7 ps
-     - ``in_data[159]`` into the ingest
+   * - setup at SS (estimate)
+     - +20.9 ps
+     - ``u_regport/vis_read`` to the chip enable of SRAM 1
+   * - hold at FF
+     - +6.9 ps
+     - ``g_column[3].u_stop/east_set[76]`` to ``g_column[5].u_stop/north_x[12]`` in
+       the spine
    * - port-register skew at SS
-     - 2.9 ps under 47.05 ps
-     - ``u_ingest/bus_valid``
+     - 17.2 ps under 47.05 ps
+     - ``u_ingest/bus_set[11]``
    * - slew at SS
-     - 0.5 ps under 320 ps
-     - a spine stop's output in column 5
+     - 19.6 ps under 310 ps
+     - the scan input of ``u_solver/second_ring[26]``
    * - static IR drop on VSS
-     - 0.02 points under 2%
-     - the clock tree at the east end
+     - 0.59 points under 2%
+     - tile 10, south row
 
-The top's own logic has 38,296 synthesized cells against a ceiling of 38,000, which
-does not change the outline.
-
-The tile's ``rtl`` check proves 8,451 of its 8,600 compare points. The other 149
-(``u_cell_0.product_imag[4]`` and further product bits of the cells' multipliers) rest
-on 64 random runs of 20,000 cycles without a difference, and a run with sixteen times
-the check's time-out left the same 149.
+The tile's ``rtl`` check proves 8,451 of its 8,600 compare points in clean sign-off
+run 4. The other 149 (``u_cell_0.product_imag[4]`` and further product bits of the
+cells' multipliers) rest on 64 random runs of 20,000 cycles without a difference, and a
+run with sixteen times the check's time-out left the same 149.
 
 Every figure on a path through an SRAM rests on the SRAM's typical-only model with
 10% derating, and every power and IR figure on the 3 mW counted for each SRAM, so
 both are estimates. The SRAM model has no layout, and the GDS holds it as an empty
 cell, so chip DRC and LVS treat the six SRAMs of each copy as black boxes. DRC of the
-block judges every rule but those that stock ASAP7 blocks also break, whose 418,513
-markers in clean sign-off run 2 are not judged, and the deck ran on 204 of the die's
-1,020 windows.
+block judges every rule but those that stock ASAP7 blocks also break, whose 419,566
+markers in clean sign-off run 4 are not judged, and the deck ran on 201 of the die's
+1,005 windows.
