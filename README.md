@@ -23,7 +23,7 @@ Clean sign-off run 2 (`make signoff` on a clean clone of commit 7fe4298, recorde
 [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)) gave SIGNOFF PASS at `xcor_tile`
 and at `xcor_top`, and every own script of the run passed. Release 1.0 is that commit.
 
-Release 1.1 (Releases, below) is commit 2750a97, the signed-off release. Its clean sign-off
+Release 1.1 (Releases, below) is commit 3bd03bf, the signed-off release. Its clean sign-off
 run 4 ([runs/signoff-clean-4.rst](runs/signoff-clean-4.rst)) gave SIGNOFF PASS at
 `xcor_tile` and at `xcor_top`, `signoff run --release` included at both levels, and
 every own script of the run passed. signoff/pending is empty.
@@ -121,7 +121,7 @@ sets no patience, and these points stand on the random runs.
 | release | commit | clean run record |
 |---|---|---|
 | 1.0 | 7fe4298 | [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst), clean sign-off run 2 |
-| 1.1 | 2750a97 | [runs/signoff-clean-4.rst](runs/signoff-clean-4.rst), clean sign-off run 4 |
+| 1.1 | 3bd03bf | [runs/signoff-clean-4.rst](runs/signoff-clean-4.rst), clean sign-off run 4 |
 
 Release 1.0 reports STATUS busy low for one `clk` cycle before `solves` counts the
 finished solve, and its Liberty models of both levels (`xcor_tile_*.lib`, `xcor_top_*.lib`)
@@ -152,9 +152,9 @@ Release 1.1 takes out logic that the function does not need and moves the hold r
 its cause, with the same function and the same targets (doc/design_review.rst, CG1 to
 CG10; specification, Planned size). Its clean sign-off run 4 (runs/signoff-clean-4.rst)
 built the layout sources of commit 4911576, in five parts that took the earlier parts'
-stages by their content stamps; 2750a97 adds the run's records and empties the pending
-list. Both levels passed, `--release` included. The release rebuilds as release 1.0
-does above, with `git checkout 2750a97` and `make signoff`. The top's
+stages by their content stamps. 2750a97 adds the run's records and empties the pending
+list, and 3bd03bf brings the integration notes to the release. Both levels passed, `--release` included. The release rebuilds as release 1.0
+does above, with `git checkout 3bd03bf` and `make signoff`. The top's
 sign-off of eco2 had failed on port skew (52.6 ps at SS), which the port-skew repair eco3
 brought to 29.5 ps, and that of eco3 on the hold goal (+4.1 ps at FF), which the input
 hold repair eco4 brought to +6.9 ps.
