@@ -44,6 +44,7 @@ clean run 4 grt    global (f)   -32.3 ps  -139 ps   --        0         --     -
 clean run 4 eco2   GDS, ECO     +17.4 ps  0 ps      +6.6 ps   0         0      5,316       signoff-clean-4.rst
 clean run 4 eco3   GDS, ECO     +20.8 ps  0 ps      +4.1 ps   0         0      5,316       signoff-clean-4.rst
 clean run 4 eco4   GDS, ECO     +20.9 ps  0 ps      +6.9 ps   0         0      5,316       signoff-clean-4.rst
+clean run 5 eco4   GDS, ECO     +20.9 ps  0 ps      +6.9 ps   0         0      5,316       signoff-clean-5.rst
 =================  ===========  ========  ========  ========  ========  =====  ==========  ==========================
 
 (*) a global route of an earlier placement of the same floorplan.
