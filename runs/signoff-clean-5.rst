@@ -44,8 +44,13 @@ top_layout         20:31        193          pass, synthesis to eco4
 top_checks         23:44        0            pass, 1,010 hold cells
 top_scan           23:44        2            pass
 top_signoff        23:46        32           SIGNOFF PASS, 29 checks
+flat_timing        00:18        5            pass
+four_state         00:23        1            pass
+check_tests        00:24        10           pass, 13, 4, 3 and 4 cases
+views              00:33        10           pass, 21 files, 17 read-backs
+top_view_check     00:43        0            pass, 0.0 ps over 687 figures
 =================  ===========  ===========  ===============================================
 
-``flat_timing``, ``four_state``, ``check_tests``, ``views`` and ``top_view_check`` were still
-running when this record was written (00:25), so their results are not in it, and
-``signoff run --release`` was not run on this run's databases.
+The run ended at 00:43 with 16 steps passed and none failed. Flat timing annotated all
+303,660 nets and read setup +20.9 ps and hold +15.1 ps at SS, and setup +167.0 ps and
+hold +6.9 ps at FF. ``signoff run --release`` was not run on this run's databases.

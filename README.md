@@ -156,7 +156,8 @@ stages by their content stamps. 2750a97 adds the run's records and empties the p
 list, and 3bd03bf brings the integration notes to the release. Both levels passed, `--release` included. The release rebuilds as release 1.0
 does above, with `git checkout 3bd03bf` and `make signoff`. Clean sign-off run 5
 (runs/signoff-clean-5.rst), one `make signoff` of 4911576 from an empty cache, came to
-the same DEF at every stage of both levels and gave SIGNOFF PASS at both. The top's
+the same DEF at every stage of both levels, gave SIGNOFF PASS at both and passed every
+own script. The top's
 sign-off of eco2 had failed on port skew (52.6 ps at SS), which the port-skew repair eco3
 brought to 29.5 ps, and that of eco3 on the hold goal (+4.1 ps at FF), which the input
 hold repair eco4 brought to +6.9 ps.
