@@ -308,9 +308,12 @@ was read, and checked in simulations of copies of the RTL.
        replaces all 32 words.
      - none
      - None, since m and ``result_loaded`` keep their reset on ``clk`` (CG10g).
-     - No committed run reaches it. An uncommitted copy of the unit bench with a
-       reset in load cycles 0, 1, 13, 30 and 31 passed on the gated RTL. The top bench's
-       test=reset_compute resets before its first solve completes.
+     - The reset bench of the top's ports (``make reset-test``) lowers ``rst_n``
+       after the 12th gain word, so that the reset reaches the solver in load cycle 15,
+       and then reads (32767, 0) from every GAIN(d). It does not run the next solve.
+       An uncommitted copy of the unit bench with a reset in load cycles 0, 1, 13, 30
+       and 31 passed on the gated RTL. The top bench's test=reset_compute resets
+       before its first solve completes.
    * - CG10e
      - ``reg_rst_n`` during the load. The solver has no input from the ``reg_clk``
        domain. A gain read decoded in the load completes on the compute side with

@@ -67,6 +67,7 @@ step model python3 -m unittest discover -s model
 step solver_unit bash tests/unit/run_solver.sh
 step vis_acc_unit bash tests/unit/run_vis_acc.sh
 step four_state bash tests/xstate/run.sh
+step reset bash tests/reset/run.sh
 
 echo "== tile_function, top_function"
 wait $tile_function

@@ -1,4 +1,4 @@
-.PHONY: ci model-test cases unit-test four-state
+.PHONY: ci model-test cases unit-test four-state reset-test
 
 # the README's test command
 ci:
@@ -18,6 +18,10 @@ unit-test:
 
 four-state:
 	bash tests/xstate/run.sh
+
+# rst_n in a gain sequence at the top's ports, on the RTL and on faults it must show
+reset-test:
+	bash tests/reset/run.sh
 
 .PHONY: scan-tile scan-top
 

@@ -23,7 +23,7 @@ run_level() {
     local bench="xcor_${level}_xstate_tb"
 
     # the rtl's concurrent assertions are skipped, Icarus supports only immediate ones
-    if ! iverilog -g2012 -gsupported-assertions -o "$build/$level.vvp" -s "$bench" \
+    if ! iverilog -g2012 -gsupported-assertions -I tests/common -o "$build/$level.vvp" -s "$bench" \
             $sources "tests/xstate/$bench.sv" > "$build/$level.build.log" 2>&1; then
         grep -v "constant selects in always_\* processes" "$build/$level.build.log" | head -20
         echo "FAIL xcor_$level: build error"

@@ -11,100 +11,18 @@ module xcor_top_xstate_tb;
   localparam logic [11:0] VIS_IMAG_5 = 12'h40b;
   localparam logic [11:0] GAIN_3 = 12'hc03;
 
-  logic         clk = 1'b0;
-  logic         reg_clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         reg_rst_n = 1'b0;
-  logic         in_valid = 1'b0;
-  logic [255:0] in_data = '0;
-  logic         in_ready;
-  logic         gain_valid;
-  logic [31:0]  gain_data;
-  logic         reg_req = 1'b0;
-  logic         reg_write = 1'b0;
-  logic [11:0]  reg_addr = '0;
-  logic [31:0]  reg_wdata = '0;
-  logic         reg_ack;
-  logic [31:0]  reg_rdata;
-  logic         scan_en = 1'b0;
-  logic [3:0]   scan_in = '0;
-  logic [3:0]   scan_out;
-
-  xcor_top dut (
-    .clk(clk),
-    .reg_clk(reg_clk),
-    .rst_n(rst_n),
-    .reg_rst_n(reg_rst_n),
-    .in_valid(in_valid),
-    .in_data(in_data),
-    .in_ready(in_ready),
-    .gain_valid(gain_valid),
-    .gain_data(gain_data),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
-
-  // clocks, reg_clk started off the clk grid
-  always begin
-    #470 clk = 1'b1;
-    #471 clk = 1'b0;
-  end
-
-  initial begin
-    #1730;
-    forever begin
-      #2500 reg_clk = 1'b1;
-      #2500 reg_clk = 1'b0;
-    end
-  end
+  `include "xcor_top_harness.svh"
 
   int cycles = 3200;
   int cycle = 0;
-  int reg_cycle = 0;
 
-  // resets at their minimum lengths, counted in rising edges from the unknown start
+  // rst_n at its minimum length, counted in rising edges from the unknown start
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle + 1 == RESET_CYCLES) begin
       rst_n <= #100 1'b1;
     end
   end
-
-  always @(posedge reg_clk) begin
-    reg_cycle <= reg_cycle + 1;
-    if (reg_cycle + 1 == REG_RESET_CYCLES) begin
-      reg_rst_n <= #100 1'b1;
-    end
-  end
-
-  // samples offered in most frames
-  always @(negedge clk) begin
-    in_valid <= ($urandom % 8) != 0;
-    for (int word = 0; word < 8; word++) begin
-      in_data[32*word +: 32] <= $urandom;
-    end
-  end
-
-  // register master
-  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
-                          output logic [31:0] read_data);
-    @(negedge reg_clk);
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = data;
-    reg_req = 1'b1;
-    do @(negedge reg_clk); while (reg_ack !== 1'b1);
-    read_data = reg_rdata;
-    reg_req = 1'b0;
-    do @(negedge reg_clk); while (reg_ack !== 1'b0);
-  endtask
 
   logic [31:0] status = '0;
   logic [31:0] unused = '0;

@@ -85,6 +85,7 @@ every level. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make flat-timing` | the top and its twelve tiles in one OpenSTA session, at SS and at FF |
 | `make scan-tile`, `make scan-top` | the scan shift simulation through every chain of the routed netlists |
 | `make model-test`, `make unit-test`, `make four-state` | the model's tests, the unit benches, the four-state reset check |
+| `make reset-test` | `rst_n` in the middle of a gain sequence at the top's ports, on the RTL, where it must pass, and on three one-line faults, where it must fail |
 | `make check-tests` | the top check, the flat timing script and both levels' model checks on bad inputs, where each must fail |
 | `make cases` | rewrites the scenario files in tests/cases from the model |
 
@@ -94,16 +95,16 @@ stage is redone when their content changes, not their dates (`flow/stamps.mk`). 
 go to `build/`, which is best made a link to a cache folder.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on both levels,
-the model's tests, the unit benches, the four-state check, the tile's flow through global
-placement with its constraint, legality, supply, floorplan and Vt checks, the top's
-synthesis, and `signoff run --early` on both levels.
+the model's tests, the unit benches, the four-state check, the reset bench, the tile's
+flow through global placement with its constraint, legality, supply, floorplan and Vt
+checks, the top's synthesis, and `signoff run --early` on both levels.
 
 ## Own checks
 
 `signoff` is the sign-off. The project's own scripts cover what it does not measure:
-the scan shift simulation (`tests/scan`), the four-state reset check (`tests/xstate`),
-flat timing across the hierarchy (`flow/flat_timing.tcl`), the tile's floorplan and scan
-targets (`flow/check_floorplan.tcl`), the top's floorplan and layer targets
+the scan shift simulation (`tests/scan`), the four-state reset check (`tests/xstate`), the
+reset bench of the top's ports (`tests/reset`), flat timing across the hierarchy
+(`flow/flat_timing.tcl`), the tile's floorplan and scan targets (`flow/check_floorplan.tcl`), the top's floorplan and layer targets
 (`flow/top/check_top.tcl`), the SLVT share (`flow/vt_count.tcl`), the bit-slice sites
 (`flow/check_bitslice.tcl`), the read-back of the views (`flow/views`), the timing models
 of each level against its netlist (`flow/tile/view_check.tcl`, `flow/top/view_check.tcl`),
